@@ -1,0 +1,634 @@
+=========================
+Dapitan-PFE Specification
+=========================
+
+Dapitan-PFE turns the point stream of a 128-ring lidar into 64 INT8 features per point.
+Points are binned into a range image that holds a rolling window of 32 azimuth columns.
+As column pairs leave the window, the 3x3 neighborhood of each valid pixel is encoded as 24 INT8 inputs, and a 24-by-64 layer with requantization turns them into the features.
+The block is one flat hard macro on ASAP7 with the top module ``pfe``.
+It is closed at 1.1 GHz at SS, 0.63 V and 100 C with 5% OCV, and for hold also at FF.
+Ports, formats and registers are specified in *Dapitan-PFE Interface*.
+
+
+Function and throughput
+=======================
+
+A point enters on the west AXI4-Stream port and is placed in one of eight image banks by a read-compare-write that keeps the nearest return per pixel.
+When a pair of columns has closed and its right-hand neighbor pair has closed too, the gather unit walks the pair ring by ring and forms the 24 inputs of each valid pixel.
+The lane array multiplies them by the weight matrix in two passes of 32 channels, and two requantization units produce the 64 features.
+Each point leaves on the east AXI4-Stream port as four 128-bit beats.
+
+The lane array sets the rate.
+A point takes 24 x ceil(64/LANES) cycles, which is 48 cycles at the built size of 32 lanes.
+At 1.1 GHz that gives 22.9 M points/s, against the sensor's peak of 13.1 M pixels/s, a margin of 75%.
+Binning accepts up to one point per cycle and is not the limit.
+
+LANES is a parameter, but only 32 is built and verified.
+Below 32 lanes a point needs three passes, and with one weight word per step three passes take 72 words, more than the 64 words of the weight macro.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 14 12 12 10 32
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Logic
+   * - compute
+     - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - 27 ps
+     - 8 ps
+     - point input, binning, banks, window, gather, lane array, requantization, feature output, weight memory, engine
+   * - fabric
+     - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps
+     - 8 ps
+     - AHB-Lite subordinate, control and status registers, weight staging register
+
+The two clocks are asynchronous.
+A single bit crosses through ``pfe_sync_bit`` (two flops).
+Host operations cross through one four-phase handshake with a level request from the fabric side and a level acknowledge from the compute side, each synchronized by two flops.
+The fabric holds the request fields (operation, word address and the 256-bit staging data) stable while the request is high, and the compute side samples them when its synchronized request rises.
+The compute side holds the response (error flag and 256-bit data) while the acknowledge is high.
+The enable bit crosses through ``pfe_sync_bit``.
+The shifts and return mask cross as static values, which the compute side copies only when it sees the enable rise, because the fabric refuses writes to them unless the engine is disabled and idle.
+
+Resets
+------
+
+Each domain has its own active-low reset port, ``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``.
+The port is asserted asynchronously and released through ``pfe_reset_sync`` in its own domain.
+That wrapper holds four flops.
+The first two have an asynchronous clear and are the only asynchronously cleared flops in the design.
+The last two are plain flops without reset, so the internal reset (``rst_int``, active high) asserts and releases on a clock edge and is timed like any other path.
+The other registers of the domain take ``rst_int`` as a synchronous reset, since the kit has no scan flop with an asynchronous clear.
+The internal reset asserts within four edges of the port falling and releases on the fourth edge after the port rises.
+In scan modes (``test_mode`` = 1) a bypass mux drives the wrapper output from the port, so the tester controls the reset.
+
+Without the two plain stages an asynchronous assertion would reach the synchronous reset inputs at any point of a cycle.
+The enables and address of the weight macro could then change inside a cycle and corrupt the word being written.
+
+Each domain exports a registered ready flag, 0 in reset and 1 afterwards, which the other domain synchronizes.
+A side that sees its peer not ready returns its half of the handshake to idle and abandons the operation it was waiting for.
+After its own reset, a side starts (fabric) or answers (compute) a handshake only once the peer's half is idle.
+
+.. list-table:: Effect of one reset alone
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Own domain
+     - Other domain
+   * - ``rst_n``
+     - The engine returns to IDLE. Points in flight are lost, including a point whose beats are partly sent. Counters are cleared, and all bank words are cleared in the 256 cycles after release. The weight memory keeps its contents, except that a word being committed can hold its old or its new value.
+     - Registers keep their values. A weight or counter access that is pending or arrives during the reset ends with ERROR. Because ``CTRL.enable`` is unchanged, an enabled engine starts again once the initial clear is done.
+   * - ``hresetn``
+     - CTRL, SHIFT and MASK return to their reset values. A pending access is abandoned. The staging register has no reset and keeps its data.
+     - The cleared enable makes the engine drain as for a disable. Points in flight finish with the shifts and mask copied at the last enable. A weight commit in progress either writes its word with the intact staging data or leaves it unchanged.
+
+The port-level view of these outcomes is given in *Dapitan-PFE Interface*, section Clocks and resets.
+
+Minimum reset length
+--------------------
+
+Each of ``rst_n`` and ``hresetn`` must stay low for at least 25 ns with both clocks running.
+A synchronous reset clears the pipelines of its domain at the first edge at which ``rst_int`` is high, so the length is set by the handshake.
+The reset must last until the peer has seen it, dropped its half, and that drop has passed back through the resetting domain's own synchronizer.
+Otherwise the synchronizer would come out of reset showing an idle peer that is still busy.
+The table counts four edges for the internal reset, one edge for the registered ready flag, two synchronizer edges and one reaction edge on the peer side, two synchronizer edges on the way back, and one cycle of each receiving clock for sampling phase and metastability.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Step
+     - ``hresetn`` low
+     - ``rst_n`` low
+   * - internal reset and ready flag, 5 edges of the own clock
+     - 12.5 ns
+     - 4.5 ns
+   * - peer synchronizer and reaction, 3 edges of the peer clock
+     - 2.7 ns
+     - 7.5 ns
+   * - return through the own synchronizer, 2 edges
+     - 5.0 ns
+     - 1.8 ns
+   * - sampling phase, one cycle of each clock
+     - 3.4 ns
+     - 3.4 ns
+   * - total
+     - 23.6 ns
+     - 17.2 ns
+
+Both resets take the larger figure rounded up to 25 ns, which is 10 ``hclk`` cycles or 28 ``clk`` cycles.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 22 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Notes
+   * - ``func``
+     - 0
+     - 0
+     - 909 ps and 2.5 ns
+     - both set by case analysis
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+     - reset synchronizers bypassed, clock gates open
+
+Clock gating
+------------
+
+Each clock gate is an ``ICGx2_ASAP7_75t_L`` behind ``pfe_clock_gate`` (pins CLK, ENA, SE, GCLK) with SE driven by ``scan_en``, so shift reaches all flops.
+Each bank wrapper gates its macro's clock with the access enable, and the weight memory wrapper does the same, because the SRAM Liberty charges clock energy on each clock edge.
+Synthesis infers further gates on enabled register groups, and gates are placed on the lane array's clock.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 8 38
+
+   * - Group
+     - Macro
+     - Size
+     - Count
+     - Use
+   * - image banks
+     - ``fakeram_256x64``, 1RW
+     - 16.72 x 42.0 um
+     - 8
+     - rolling window, 128 rings x 32 columns x 32 bits
+   * - weight memory
+     - ``fakeram7_64x256``, 1RW
+     - 33.25 x 46.8 um
+     - 1
+     - 24x64 INT8 weights, 64 biases, 64 scales
+
+Each macro stands behind a wrapper (``pfe_bank``, ``pfe_weight_mem``) that holds its clock gate.
+All pins of a macro lie on one edge, the west edge in R0 and the east edge in MY.
+The kit has no simulation model of ``fakeram7_64x256``, so the project keeps its own with the kit's pins.
+Both macro views are typical only, so their timing carries a 10% derate at SS and FF, and any figure resting on them is an estimate.
+
+Image banks
+-----------
+
+A pixel is 32 bits, {7'b0, valid, intensity[7:0], range[15:0]}, with the valid bit at bit 24.
+Bank b holds the rings with ring[2:0] = b.
+A bank word holds one ring at two adjacent columns, at word address {ring[6:3], column[4:1]}.
+Bits 31:0 hold the even column (column[0] = 0) and bits 63:32 the odd column.
+The three rings of a 3x3 neighborhood always fall in three different banks, so gather reads the three rows in one cycle.
+Column pairs 16 apart share their words, so a pair must be cleared before the pair 32 columns later can use them.
+
+Weight memory
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Words
+     - Content
+     - Field of channel or lane
+   * - 0 to 47
+     - word 24p + k holds the weights of input k for channels 32p to 32p + 31
+     - byte l (bits 8l+7:8l) is channel 32p + l, signed
+   * - 48 to 55
+     - word 48 + i holds the biases of channels 8i to 8i + 7
+     - channel 8i + j in bits 32j+23:32j, signed 24-bit, bits 32j+31:32j+24 ignored
+   * - 56 to 59
+     - word 56 + i holds the scales of channels 16i to 16i + 15
+     - channel 16i + j in bits 16j+15:16j, unsigned 16-bit
+   * - 60 to 63
+     - unused
+     -
+
+The lane array reads one weight word per cycle while a point is in progress.
+The biases and scales are therefore copied into a requantization table of registers each time the engine is enabled (12 reads).
+
+
+Units
+=====
+
+The planned counts total about 50,500 cells against the estimate of 48,000 for the whole block.
+A trial synthesis count far from the plan is first examined for waste in the RTL and the synthesis settings, and only a count that stays off with the function complete moves the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 12 12
+
+   * - Module
+     - Job
+     - Planned cells
+     - Trial synthesis
+   * - ``pfe_point_in``
+     - port register, field decode, return mask, window check
+     - 600
+     - pending
+   * - ``pfe_binning``
+     - read-compare-write of each point, forwarding from writes in flight, bank requests
+     - 3,000
+     - pending
+   * - ``pfe_bank_array``
+     - eight ``pfe_bank`` wrappers with their arbiters (binning, then clear, then gather)
+     - 3,000
+     - pending
+   * - ``pfe_window``
+     - tail and head, pair flags, closing, retiring, clearing, initial clear
+     - 800
+     - pending
+   * - ``pfe_gather``
+     - neighborhood reads, offsets with rounding and saturation, feature FIFO
+     - 4,000
+     - pending
+   * - ``pfe_weight_mem``
+     - weight macro wrapper, clock gate, 256 capture flops
+     - 300
+     - pending
+   * - ``pfe_lane_array``
+     - 32 INT8 multiply-accumulate lanes in four ``pfe_lane_group`` instances, 24-bit accumulators, group weight and input registers, holding register
+     - 17,700
+     - pending
+   * - ``pfe_mac_ctrl``
+     - step and pass sequencing, weight addresses, accumulator clear and capture
+     - 500
+     - pending
+   * - ``pfe_requant``
+     - two ``pfe_requant_unit`` instances, table of biases and scales
+     - 7,000
+     - pending
+   * - ``pfe_feature_out``
+     - two-point output buffer, four beats per point, TUSER
+     - 2,000
+     - pending
+   * - ``pfe_engine``
+     - engine states, host operations, shift and mask copies, table load
+     - 600
+     - pending
+   * - ``pfe_ahb_regs``
+     - AHB-Lite subordinate, control and status registers, weight staging and read-back
+     - 2,500
+     - pending
+   * - ``pfe_reset_sync``, ``pfe_sync_bit``, ``pfe_cdc_handshake``, ``pfe_clock_gate``
+     - reset synchronizers, bit synchronizers, four-phase handshake, clock gate wrapper
+     - 500
+     - pending
+   * - after synthesis
+     - buffers, hold repair and clock tree
+     - 8,000
+     - pending
+
+
+Binning pipeline
+================
+
+Binning is a fixed pipeline that accepts one point per cycle.
+A point passes through the following stages in order.
+
+#. The port register takes the transfer and decodes its fields.
+#. A point with range 0 or with a tag whose mask bit is 0 is dropped and counted as masked. The window classifies the others as in the window, ahead or late (see `Window`_). A late point is dropped and counted, and a point ahead holds the port.
+#. The point requests a read of bank ring[2:0] at word {ring[6:3], column[4:1]}.
+#. The bank returns the word.
+#. The depth test selects the stored word and decides the addressed half.
+#. The whole word is written back with the winning half.
+
+.. note:: Pending: the cycle of each stage, to be taken from the binning RTL.
+
+The write of a point lands no later than seven cycles after the point is accepted, counting the port register and the bank read.
+The depth test compares the point's 11-bit address {bank, word} against every write that lands after the point's own bank read and takes the newest match, or the bank data if none matches.
+On the addressed half, an invalid stored half always loses, a smaller range wins, and on equal ranges the stored pixel stays.
+That decision is a one-cycle loop through its own register, with no multicycle path and no retiming.
+A point whose bank read would meet a write in flight to the same bank is held at the port for as long as any such conflict remains.
+Each bank grants one access per cycle, to binning first, then clear, then gather.
+
+After a compute reset the window clears all 256 words of each bank before the port can accept.
+
+
+Window
+======
+
+The window holds the columns tail to tail + 31 as 16 column pairs, where the tail is even.
+Each pair has a flag that says it holds at least one pixel.
+Column distances d = (column - tail) mod 65536 are classed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Distance
+     - Class and action
+   * - d < 32
+     - In the window. The point is binned unless its pair is closed, and then it is late.
+   * - 32 <= d < 32768
+     - Ahead. The head moves to the point's column, and the point holds the port until its column lies within tail to tail + 31.
+   * - d >= 32768
+     - Late. The point is dropped and counted.
+
+The window is empty after a reset, an enable, a frame end and a disable.
+The first binned point into an empty window sets the tail to its column with bit 0 cleared, and the head to its column.
+An accepted point beyond the head moves the head to its column.
+The pair of columns 2q and 2q + 1 closes once the head has passed its odd column by two, that is once head - (2q + 1) >= 2 in window distance.
+A point for a closed pair is late.
+
+Gather starts on a closed pair q only once pair q + 1 is also closed and all writes accepted before pair q + 1 closed have landed, because column 2q + 1 needs column 2q + 2 as its right neighbor.
+Pair q is cleared only after pair q + 1 has been gathered, because that gather reads column 2q + 1 as a left neighbor.
+A pair that held no pixel retires without gather or clear.
+The tail advances past each pair that has been cleared or retired.
+
+Gather treats every neighbor whose column lies outside tail to tail + 31 at the time of its read as missing, whatever the bank returns.
+This covers the case of an empty pair that has retired while its successor still needs it as left neighbor, whose words may already be reused.
+
+A frame end or a disable flushes the window.
+All pairs are closed and gathered in order, with neighbors beyond the frame reading as missing. Then all pairs are cleared and the window is left empty.
+Every accepted transfer with ``s_axis_tlast`` = 1 starts a flush after its point is handled, even when that point was dropped.
+The port accepts no point during a flush.
+
+
+Gather
+======
+
+Gather walks a closed pair ring by ring from ring 0 to ring 127, and within a ring takes column 2q before column 2q + 1.
+Pairs are gathered in column order from the tail, and only valid pixels are gathered.
+Points leave the block in this order.
+For the center pixel at ring r and column c, neighbor n = 0 to 7 sits at the offset (dr, dc) below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - (dr, dc)
+     - (-1, -1)
+     - (-1, 0)
+     - (-1, +1)
+     - (0, -1)
+     - (0, +1)
+     - (+1, -1)
+     - (+1, 0)
+     - (+1, +1)
+
+Input 3n is the range offset of neighbor n, input 3n + 1 its intensity offset and input 3n + 2 its valid flag.
+A neighbor is missing when its ring lies outside 0 to 127, its column lies outside the window, or its pixel is invalid, and then all three inputs are 0.
+A present neighbor gives the offsets of `Arithmetic`_ and a valid flag of 1.
+
+Each gathered pixel becomes one record in the feature FIFO (four entries or more) with the 24 inputs (input k at bits 8k+7:8k), ring, column and center range.
+
+
+Lane array and requantization
+=============================
+
+Each point runs two passes p = 0 and 1 of 24 steps k = 0 to 23.
+A point starts only when the output buffer has a free entry, and points run back to back.
+For step k of pass p the stages are these.
+
+#. The lane controller reads weight word 24p + k.
+#. The 256-bit word is registered at the macro in the capture flops.
+#. Each group of eight lanes registers its 64 bits of the word (bytes 8g to 8g + 7 for group g), and the input byte k alongside.
+#. Each lane multiplies its weight byte (byte l for lane l, channel 32p + l) by the input byte, and registers the product.
+#. Each lane accumulates, ``acc <= clear ? product : acc + product``, with clear at step 0.
+#. In the cycle after step 23 the 32 accumulators are copied to the holding register, whether or not another pass follows.
+
+.. note:: Pending: the cycle offset of each stage, to be taken from the lane array RTL.
+
+The two requantization units take channels 32p to 32p + 15 and 32p + 16 to 32p + 31 from the holding register and finish them within the next 24 cycles.
+Pass p fills beats 2p and 2p + 1 of the point's output buffer entry.
+The output buffer holds two points.
+
+Backpressure runs from ``m_axis_tready`` through the output buffer, the lane array start, the feature FIFO and gather to the window and ``s_axis_tready``.
+
+
+Engine control
+==============
+
+The engine runs in the compute domain through four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Behavior
+   * - IDLE
+     - Port closed. Host weight reads and writes are served. Goes to LOAD once the synchronized enable is 1 and the initial clear is done.
+   * - LOAD
+     - Copies range_shift, intensity_shift, requant_shift and the return mask into compute registers in its first cycle. The copies stay fixed until the next LOAD, and no fabric reset or register write changes them. It then reads weight words 48 to 59 into the requantization table. Goes to RUN after the twelfth read.
+   * - RUN
+     - The port may accept. Goes to DRAIN once the synchronized enable is 0.
+   * - DRAIN
+     - Port closed. Points in flight finish, the window is flushed as for a frame end, and the lane array, requantization and output buffer empty. Then goes to IDLE.
+
+An enable seen again during DRAIN takes effect once IDLE is reached.
+Counter reads are served in any state.
+A weight read or write that reaches the engine outside IDLE is answered with the error flag set.
+
+
+Arithmetic
+==========
+
+Rounding to nearest even of x / 2^s, for a signed x and s >= 1, is defined with q = x >>> s (the floor), r = x - q * 2^s and h = 2^(s-1).
+The result is q + 1 if r > h, or if r = h and q is odd, and q otherwise.
+For s = 0 the result is x.
+Saturation to INT8 clamps to -128 to 127.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Quantity
+     - Definition
+     - Widths
+   * - range offset
+     - sat8(rne((range_n - range_c) / 2^range_shift))
+     - 17-bit signed difference, shift 0 to 15
+   * - intensity offset
+     - sat8(rne((intensity_n - intensity_c) / 2^intensity_shift))
+     - 9-bit signed difference, shift 0 to 15
+   * - product
+     - weight x input
+     - 8 x 8 bits signed, 16-bit result
+   * - accumulator
+     - sum of 24 products
+     - 24-bit signed
+   * - feature j
+     - relu(sat8(rne(((acc + bias_j) x scale_j) / 2^requant_shift)))
+     - 24-bit signed bias, 25-bit signed sum, 16-bit unsigned scale, 41-bit signed product, shift 0 to 31, result 0 to 127
+
+The accumulator cannot overflow, because 24 products of at most 2^14 in magnitude sum to less than 2^19.
+
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The core area is the synthesized standard-cell area with scan flops, plus the macro area, over a starting utilization of 53%, in a 4:3 rectangle.
+The macros take 8 x 16.72 x 42.0 um plus 33.25 x 46.8 um, or 7,174 um2.
+The plan's estimate of about 6,300 um2 of cells (0.13 um2 a cell on average) gives about 25,400 um2 of core, which is 184 x 138 um.
+The trial synthesis area replaces the estimate, and the outline is fixed at RTL freeze.
+
+The keep-out is an 18 x 18 um square at the southwest corner, reserved for the SoC's thermal and process monitor.
+It holds no rows, cells, macros, pins or block signal routing on M1 to M7.
+
+Bank channels
+-------------
+
+Each pair of banks is mirrored so that their pin edges face a shared channel, which holds the two bank wrappers, their share of the arbiters and the hold buffers on the macro inputs.
+A bank has 74 signal inputs besides its clock (8 address, 64 data, write and chip enables), so a channel serves 148.
+At the plan's average the bank array is about 390 um2 of cells, about 100 um2 per channel, and the hold buffers add about 13 um2.
+At 50% local density that needs about 225 um2, or 5.4 um along the 42 um macro edge.
+Channels are therefore at least 6 um wide.
+A row of four banks with two channels is 4 x 16.72 + 2 x 6 = 78.9 um long, and the south row starts east of the keep-out.
+The two rows leave a band of 138 - 2 x 42.0 = 54 um between them.
+
+Weight bus
+----------
+
+The 256 ``rd_out`` pins of the weight macro lie at a 0.048 um pitch over 12.3 um of its 46.8 um pin edge.
+The 256 capture flops (about 93 um2 of scan flops) sit at that span, so the pins need only short stubs.
+At the plan's average the lane array is about 2,300 um2 of cells, or about 3,900 um2 at 60% density.
+Stacked as four groups of eight lanes over about 80 um of height, centered on the ``rd_out`` span, that is a column about 48 um wide east of the macro.
+Each group takes 64 bits of the word from the capture flops into its own register stage, so the longest weight wire runs about 40 um and no lane path starts at the macro.
+
+East-west budget
+----------------
+
+With the weight macro centered on the die, its west edge lies about 75 um from the west edge.
+The band logic west of it (point input, binning, window and gather, about 8,400 cells or 1,100 um2) then fills about a quarter of the band.
+East of the macro's 33 um come the lane groups, about 48 um, which leaves about 27 um along the east edge.
+Requantization and the output buffer need about 14 um of that at 60% density, over the full 138 um height.
+With the macro centered vertically, its ``rd_out`` span lies about 46 to 58 um from the south edge in MY, so the lane column spans about 12 to 92 um.
+
+Loop budgets
+------------
+
+Both one-cycle loops are timed against the compute clock.
+The flop figures are for an LVT scan flop at SS from the kit's Liberty at moderate slew and load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock period
+     - 909
+   * - setup uncertainty
+     - -27
+   * - flop setup
+     - about -25
+   * - flop clock to output
+     - about -70
+   * - 5% OCV on the launch clock and data path
+     - about -41
+   * - left for logic and wire
+     - about 746
+
+The depth-test loop runs from its decision register through the newest-match select over up to seven 11-bit compares, the 17-bit {valid, range} compare and the half select, back to the register.
+The accumulate loop runs from the accumulator through the 24-bit add and the clear select, back to the accumulator.
+Both loops are short in logic, so placement decides them.
+The depth-test loop needs the banks close to the binning logic, and the accumulate loop needs each lane close to its group registers.
+The bank outputs, the weight bus and the input broadcast are registered before they reach either loop.
+Paths that start or end at a macro carry the 10% SRAM derate on top.
+The run record gives each loop's worst setup slack at SS and hold slack at FF, with cell and wire delay shown separately.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - Edge
+     - Ports
+     - Pins
+     - Usable length
+     - Average pitch
+   * - west
+     - point input
+     - 67
+     - 120 um
+     - 1.8 um
+   * - east
+     - feature output
+     - 163
+     - 138 um
+     - 0.85 um
+   * - north
+     - AHB-Lite, clocks, resets, scan
+     - 124
+     - 184 um
+     - 1.5 um
+   * - south
+     - none
+     - 0
+     -
+     -
+
+The west edge loses the 18 um of the keep-out.
+
+
+Floorplan
+=========
+
+Data flows from west to east.
+The eight banks form two rows of four along the south and north edges of the west half, each pair mirrored about its channel.
+The binning and window logic sit in the band between the rows, next to the point input pins, and gather sits at the east end of that band.
+The weight macro stands in the middle of the die, mirrored (MY) so that its pins face east, with 3.6 um of the band left above and below it.
+The capture flops sit at its ``rd_out`` span, and the four lane groups are stacked east of it, centered on that span.
+Requantization and the output buffer lie along the east edge, next to the feature output pins.
+The AHB registers, the weight staging register and the engine lie near the north edge above the weight macro, next to the AHB pins.
+
+Signals route on M1 to M7.
+The power grid uses the M1 and M2 rails and straps on M8 and M9, with vias stacked through the signal layers.
+Macro grids reach the SRAM supply pins on M4.
+The block's supply pins are its M9 straps.
+
+The block is flat, so its own timing is its flat timing, and the IR-drop budget is not split between levels inside it.
+
+
+Test and power intent
+=====================
+
+Full scan uses 16 chains, each within one clock domain, 15 on ``clk`` and one on ``hclk``.
+Chains are stitched by location after a first global placement.
+No chain ends on the first stage of a synchronizer, so no scan output is driven by a flop that samples an asynchronous signal.
+The asynchronously cleared flops of the reset synchronizers stay out of the chains, because the kit has no scan flop with an asynchronous clear.
+
+Cells may be LVT without limit, and SLVT cells must stay at or below 28% of the cell count, which is the product's leakage budget.
+
+Static IR drop must stay within 3% of the supply on each rail.
+Each image bank counts 1.5 mW and the weight macro 3 mW.
+Sign-off adds this figure to the clock energy of the SRAM Liberty, about 43 mW in place of 15 mW in total, and the grid is sized for the figure that sign-off counts.
