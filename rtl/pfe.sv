@@ -82,15 +82,12 @@ module pfe (
   // point input and window
   logic         window_valid;
   logic         window_flush;
-  logic [15:0]  window_final_tail;
   logic [15:0]  window_tail;
-  logic [15:0]  window_head;
   logic         base_event;
   logic         head_event;
   logic         flush_event;
   logic [15:0]  event_column;
   logic         point_valid;
-  logic         point_ready;
   logic [2:0]   point_bank;
   logic [7:0]   point_address;
   logic         point_half;
@@ -102,6 +99,8 @@ module pfe (
   logic         mark_valid;
   logic [3:0]   mark_slot;
   logic [3:0]   mark_group;
+  logic [15:0]  pending_slots;
+  logic [7:0]   blocked_banks;
   logic         read_valid;
   logic [2:0]   read_bank;
   logic [7:0]   read_address;
@@ -265,20 +264,18 @@ module pfe (
     .s_axis_tlast(s_axis_tlast),
     .window_valid(window_valid),
     .window_flush(window_flush),
-    .window_final_tail(window_final_tail),
     .window_tail(window_tail),
-    .window_head(window_head),
     .base_event(base_event),
     .head_event(head_event),
     .flush_event(flush_event),
     .event_column(event_column),
     .point_valid(point_valid),
-    .point_ready(point_ready),
     .point_bank(point_bank),
     .point_address(point_address),
     .point_half(point_half),
     .point_range(point_range),
     .point_intensity(point_intensity),
+    .blocked_banks(blocked_banks),
     .point_idle(point_idle),
     .count_accepted(count_accepted),
     .count_masked(count_masked),
@@ -290,7 +287,6 @@ module pfe (
     .clk(clk),
     .rst(rst),
     .point_valid(point_valid),
-    .point_ready(point_ready),
     .point_bank(point_bank),
     .point_address(point_address),
     .point_half(point_half),
@@ -299,6 +295,8 @@ module pfe (
     .mark_valid(mark_valid),
     .mark_slot(mark_slot),
     .mark_group(mark_group),
+    .pending_slots(pending_slots),
+    .blocked_banks(blocked_banks),
     .read_valid(read_valid),
     .read_bank(read_bank),
     .read_address(read_address),
@@ -342,14 +340,13 @@ module pfe (
     .mark_valid(mark_valid),
     .mark_slot(mark_slot),
     .mark_group(mark_group),
+    .pending_slots(pending_slots),
     .point_idle(point_idle),
     .binning_idle(binning_idle),
     .gather_idle(gather_idle),
     .window_valid(window_valid),
     .window_flush(window_flush),
-    .window_final_tail(window_final_tail),
     .window_tail(window_tail),
-    .window_head(window_head),
     .clear_banks(clear_banks),
     .clear_address(clear_address),
     .clear_grant(clear_grant),
