@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+"""Holds the placed pfe and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
+BANK = "fakeram_256x64"
+WEIGHTS = "fakeram7_64x256"
+# DEF orientation names: pins on the left edge in N (R0) and FS (MX), on the right in FN (MY) and S (R180)
+PINS_LEFT = {"N", "FS"}
+PINS_RIGHT = {"FN", "S"}
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            value = match.group(2).strip("{}")
+            try:
+                settings[match.group(1)] = float(value)
+            except ValueError:
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(paths):
+    """Size and pin directions of every cell and macro."""
+    cells = {}
+    for path in paths:
+        name = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                cells[name] = {"size": (0.0, 0.0), "pins": {}}
+            elif words[0] == "SIZE" and name:
+                cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and name:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and name and pin:
+                cells[name]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return cells
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, lines, step, _ = (int(value) for value in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units, (y + 270) / units))
+    components = {}
+    for match in re.finditer(r"^\s+- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        entry = {"master": master, "status": None}
+        if place:
+            entry.update(status=place.group(1), x=int(place.group(2)) / units, y=int(place.group(3)) / units, orient=place.group(4))
+        components[name.replace("\\", "")] = entry
+    pins = {}
+    for match in re.finditer(r"^\s+- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.M | re.S):
+        name, net, rest = match.groups()
+        layer = re.search(r"\+ LAYER (\S+)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", rest)
+        direction = re.search(r"\+ DIRECTION (\S+)", rest)
+        pins[name.replace("\\", "")] = {
+            "direction": direction.group(1) if direction else None,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) / units if place else None,
+            "y": int(place.group(2)) / units if place else None,
+            "special": "+ SPECIAL" in rest,
+        }
+    blockages = []
+    for match in re.finditer(r"- (LAYER (\S+)|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
+        kind = match.group(2) or "PLACEMENT"
+        blockages.append((kind, [int(value) / units for value in match.groups()[2:]]))
+    nets = {}
+    for match in re.finditer(r"^\s+- (\S+)((?:\s*\( [^)]* \))*)", section(text, "NETS"), re.M):
+        name, body = match.groups()
+        nets[name.replace("\\", "")] = [tuple(term.replace("\\", "").split()) for term in re.findall(r"\( ([^)]*) \)", body)]
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages, "nets": nets}
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def covers(box, other):
+    return box[0] <= other[0] + 1e-6 and box[1] <= other[1] + 1e-6 and box[2] >= other[2] - 1e-6 and box[3] >= other[3] - 1e-6
+
+
+def outline(component, cells):
+    width, height = cells[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail and not ok else ''}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def start_utilization(design, cells):
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    area = 0.0
+    for component in design["components"].values():
+        if component["master"].startswith("TAPCELL"):
+            continue
+        width, height = cells[component["master"]]["size"]
+        area += width * height
+    return area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+def connectivity(design, cells):
+    """Driver and loads of every net, and the nets on each component's pins."""
+    drivers = {}
+    loads = {}
+    pin_nets = {}
+    for net, terms in design["nets"].items():
+        for owner, pin in terms:
+            if owner == "PIN":
+                if design["pins"][pin]["direction"] == "OUTPUT":
+                    loads.setdefault(net, []).append(("PIN", pin))
+                else:
+                    drivers[net] = ("PIN", pin)
+                continue
+            master = design["components"][owner]["master"]
+            direction = cells[master]["pins"].get(pin, "INPUT")
+            pin_nets[(owner, pin)] = net
+            if direction == "OUTPUT":
+                drivers[net] = (owner, pin)
+            else:
+                loads.setdefault(net, []).append((owner, pin))
+    return drivers, loads, pin_nets
+
+
+def clock_port(design, drivers, pin_nets, flop):
+    net = pin_nets.get((flop, "CLK"))
+    for _ in range(32):
+        if net is None or net not in drivers:
+            return None
+        owner, pin = drivers[net]
+        if owner == "PIN":
+            return pin
+        master = design["components"][owner]["master"]
+        if master.startswith("ICG"):
+            net = pin_nets.get((owner, "CLK"))
+        elif re.match(r"(BUF|INV|CKINV|HB)", master):
+            net = pin_nets.get((owner, "A"))
+        else:
+            return None
+    return None
+
+
+def driving_flop(design, drivers, pin_nets, net):
+    for _ in range(32):
+        if net is None or net not in drivers:
+            return None
+        owner, pin = drivers[net]
+        if owner == "PIN":
+            return None
+        master = design["components"][owner]["master"]
+        if re.match(r"(SDFH|DFF)", master):
+            return owner
+        if not re.match(r"(BUF|INV|HB)", master):
+            return None
+        net = pin_nets.get((owner, "A"))
+    return None
+
+
+def scan_loads(design, loads, pin_nets, net, chain):
+    """Scan inputs and the chain's scan output that a net reaches through buffers and inverters."""
+    following = []
+    ends_here = False
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for owner, pin in loads.get(net, []):
+            if owner == "PIN":
+                ends_here = ends_here or pin == f"scan_out[{chain}]"
+            elif pin == "SI":
+                following.append(owner)
+            elif re.match(r"(BUF|INV|HB)", design["components"][owner]["master"]):
+                pending.append(pin_nets.get((owner, "Y")))
+    return following, ends_here
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--start", required=True, help="DEF after the scan swap, before placement")
+    parser.add_argument("--placed", required=True, help="DEF after global placement and stitching")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    cells = read_lef(args.lef)
+    start = read_def(args.start)
+    placed = read_def(args.placed)
+    report = Report()
+    die = placed["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+
+    # outline and utilization
+    utilization = start_utilization(start, cells)
+    report.check(f"starting utilization {utilization:.4f}", abs(utilization - settings["utilization"]) <= 0.01,
+                 f"target {settings['utilization']}")
+    ratio = settings["aspect_width"] / settings["aspect_height"]
+    report.check(f"outline {width:.3f} x {height:.3f} um", abs(width / height - ratio) <= 0.01 * ratio, f"not {ratio:.4f}")
+
+    # keep-out: no rows, cells, macros or pins, and blockages for placement and every signal layer
+    size = settings["keepout_size"]
+    keepout = (die[0], die[1], die[0] + size, die[1] + size)
+    inside_rows = [row for row in placed["rows"] if overlaps(row, keepout)]
+    report.check("keep-out has no rows", not inside_rows, f"{len(inside_rows)} rows")
+    inside = [name for name, component in placed["components"].items()
+              if component["status"] and overlaps(outline(component, cells), keepout)]
+    report.check("keep-out has no cells or macros", not inside, ", ".join(inside[:5]))
+    inside_pins = [name for name, pin in placed["pins"].items()
+                   if pin["x"] is not None and keepout[0] <= pin["x"] <= keepout[2] and keepout[1] <= pin["y"] <= keepout[3]]
+    report.check("keep-out has no pins", not inside_pins, ", ".join(inside_pins[:5]))
+    for layer in ["PLACEMENT"] + SIGNAL_LAYERS:
+        blocked = any(kind == layer and covers(box, keepout) for kind, box in placed["blockages"])
+        report.check(f"keep-out blocked on {layer}", blocked)
+
+    # pin sides and layers
+    wrong_side = []
+    wrong_layer = []
+    for name, pin in placed["pins"].items():
+        if pin["special"]:
+            continue
+        if name.startswith("s_axis_"):
+            ok = abs(pin["x"] - die[0]) < 1e-3
+        elif name.startswith("m_axis_"):
+            ok = abs(pin["x"] - die[2]) < 1e-3
+        else:
+            ok = abs(pin["y"] - die[3]) < 1e-3
+        if not ok:
+            wrong_side.append(name)
+        if pin["layer"] not in SIGNAL_LAYERS:
+            wrong_layer.append(name)
+    report.check("point input west, feature output east, the rest north", not wrong_side, ", ".join(wrong_side[:5]))
+    report.check("signal pins on M1 to M7", not wrong_layer, ", ".join(wrong_layer[:5]))
+
+    # routing layers of the flow
+    for kind in ("signal", "clock"):
+        layers = (settings[f"min_{kind}_layer"], settings[f"max_{kind}_layer"])
+        report.check(f"{kind} routing on {layers[0]} to {layers[1]}", all(layer in SIGNAL_LAYERS for layer in layers))
+
+    # macros: banks in mirrored pairs whose pin edges face a shared channel, weights with pins east
+    banks = {name: component for name, component in placed["components"].items() if component["master"] == BANK}
+    weights = {name: component for name, component in placed["components"].items() if component["master"] == WEIGHTS}
+    report.check("eight banks and one weight macro", len(banks) == 8 and len(weights) == 1, f"{len(banks)} and {len(weights)}")
+    middle = (die[1] + die[3]) / 2
+    bank_width = cells[BANK]["size"][0]
+    for name, bank in sorted(banks.items()):
+        south = bank["y"] < middle
+        flipped = bank["orient"] in ("FS", "S")
+        report.check(f"bank {name} read pins face the band", flipped == south, f"orientation {bank['orient']}")
+        if bank["orient"] in PINS_LEFT:
+            edge = bank["x"]
+            partners = [other["x"] + bank_width for other in banks.values()
+                        if other is not bank and other["orient"] in PINS_RIGHT and abs(other["y"] - bank["y"]) < 1e-3
+                        and other["x"] < bank["x"]]
+            gap = edge - max(partners) if partners else None
+        elif bank["orient"] in PINS_RIGHT:
+            edge = bank["x"] + bank_width
+            partners = [other["x"] for other in banks.values()
+                        if other is not bank and other["orient"] in PINS_LEFT and abs(other["y"] - bank["y"]) < 1e-3
+                        and other["x"] > bank["x"]]
+            gap = min(partners) - edge if partners else None
+        else:
+            gap = None
+        report.check(f"bank {name} pins share a channel of 6 um or more", gap is not None and gap >= 6.0 - 1e-6,
+                     f"channel {gap}")
+    for name, weight in weights.items():
+        report.check(f"weight macro {name} pins face east", weight["orient"] == "FN", f"orientation {weight['orient']}")
+
+    # scan chains: count, clock domains, all scan flops stitched, no chain ending on a first stage
+    drivers, loads, pin_nets = connectivity(placed, cells)
+    flops = [name for name, component in placed["components"].items() if component["master"].startswith("SDFH")]
+    domain = {flop: clock_port(placed, drivers, pin_nets, flop) for flop in flops}
+    chains = int(settings["scan_chains"])
+    hclk_chains = int(settings["scan_chains_hclk"])
+    stitched = set()
+    domains = {"clk": 0, "hclk": 0}
+    for chain in range(chains):
+        net = next((net for net, terms in placed["nets"].items() if ("PIN", f"scan_in[{chain}]") in terms), None)
+        members = []
+        ended = False
+        for _ in range(len(flops) + 1):
+            following, ends_here = scan_loads(placed, loads, pin_nets, net, chain)
+            if ends_here and not following:
+                ended = True
+                break
+            if len(following) != 1:
+                break
+            members.append(following[0])
+            net = pin_nets.get((following[0], "QN"))
+        clocks = {domain[member] for member in members}
+        ok = ended and len(clocks) == 1 and not stitched.intersection(members)
+        report.check(f"chain {chain}: {len(members)} flops on {', '.join(sorted(map(str, clocks)))}", ok,
+                     "broken" if not ended else "mixed clocks or shared flops")
+        stitched.update(members)
+        if len(clocks) == 1:
+            clock = next(iter(clocks))
+            domains[clock] = domains.get(clock, 0) + 1
+        if members:
+            last = members[-1]
+            source = driving_flop(placed, drivers, pin_nets, pin_nets.get((last, "D")))
+            first_stage = source is not None and source in domain and domain[source] != domain[last]
+            report.check(f"chain {chain} ends on {last}, no synchronizer's first stage", not first_stage)
+    report.check(f"{chains - hclk_chains} chains on clk and {hclk_chains} on hclk",
+                 domains.get("clk") == chains - hclk_chains and domains.get("hclk") == hclk_chains, str(domains))
+    report.check(f"every scan flop in a chain ({len(stitched)} of {len(flops)})", len(stitched) == len(flops))
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

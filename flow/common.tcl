@@ -1,0 +1,55 @@
+source flow/settings.tcl
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+
+# slow corner
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# The RVT buffer drives the ports in the constraints only, and the platform bars the smallest drives.
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+
+proc load_design {} {
+  if {[info exists ::env(STAGE_IN)] && [string match *.odb $::env(STAGE_IN)]} {
+    read_db $::env(STAGE_IN)
+  } else {
+    read_verilog $::env(SYNTH_NETLIST)
+    link_design pfe
+  }
+  with_output_to_variable ::sdc_messages { read_sdc $::env(SDC_FILE) }
+  puts -nonewline $::sdc_messages
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+proc masters_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  lsort -dictionary $names
+}

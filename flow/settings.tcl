@@ -1,0 +1,40 @@
+# floorplan
+set utilization 0.53
+set aspect_width 4
+set aspect_height 3
+set core_margin 1.08
+set keepout_size 18.0
+set bank_channel 10.8
+set macro_gap 3.24
+set macro_halo 1.08
+set west_pin_pitch 0.576
+set east_pin_pitch 0.576
+set north_pin_pitch 0.384
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m8_strap_width 0.12
+set m8_strap_spacing 0.15
+set m8_strap_offset 0.135
+set m8_strap_pitch 10.8
+set m9_strap_width 0.48
+set m9_strap_pitch 5.4
+set macro_m5_strap_width 0.216
+set macro_m5_strap_pitch 4.32
+
+# placement
+set place_density 0.65
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# scan
+set scan_chains 16
+set scan_chains_hclk 1
+set scan_en_fanout 32
+
+# placed timing reports
+set loop_depth_test {u_binning.update_word*}
+set loop_accumulate {u_lane_array.*u_lane.acc*}
