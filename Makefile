@@ -1,0 +1,110 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/pfe
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/pfe_func.sdc
+SIGNOFF_CONFIG ?= signoff/pfe.toml
+THREADS := 4
+
+NETLIST := $(BUILD)/1_synth.v
+PLACED := $(BUILD)/3_3_place
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: all synth floorplan place equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# A stage runs again when the content of its inputs changes, not their dates: each stage has a
+# stamp holding the checksums of its inputs, rewritten only when they differ.
+define content
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+define timed
+	@start=$$(date +%s); $(2) || { tail -40 $(BUILD)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
+endef
+
+# synthesis
+$(BUILD)/1_synth.sha: $(RTL) tools/synth.tcl $(SDC_FILE) FORCE
+	$(call content,$@,$(RTL) tools/synth.tcl $(SDC_FILE),$(SYNTH) $(SYNTH_EFFORT))
+
+$(NETLIST): $(BUILD)/1_synth.sha
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	$(call timed,1_synth,env SYNTH_DIR=$(BUILD)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  RTL_FILES="$(RTL)" SYNTH_NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) > $(BUILD)/1_synth.log 2>&1)
+	python3 flow/unit_cells.py $@ > $(BUILD)/1_synth_units.txt
+
+# outline, macro and pin plan from the synthesized area
+$(BUILD)/2_0_plan.sha: $(NETLIST) flow/floorplan.py flow/settings.tcl FORCE
+	$(call content,$@,$(NETLIST) flow/floorplan.py flow/settings.tcl,$(CELL_LEFS) $(MACRO_LEFS))
+
+$(BUILD)/floorplan_plan.tcl: $(BUILD)/2_0_plan.sha
+	python3 flow/floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --tcl $@ --json $(BUILD)/floorplan_plan.json
+
+# layout stages, one database and DEF each: $(call stage,NAME,SCRIPT,INPUT,OTHER INPUTS)
+define stage
+$(BUILD)/$(1).sha: $(3) $(2) $(STAGE_COMMON) $(4) FORCE
+	$$(call content,$$@,$(3) $(2) $(STAGE_COMMON) $(4),$(PNR))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sha
+	$$(call timed,$(1),env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) \
+	  SYNTH_NETLIST=$(NETLIST) STAGE_IN=$(3) $(PNR) $(2) > $(BUILD)/$(1).log 2>&1)
+endef
+
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(BUILD)/floorplan_plan.tcl))
+$(eval $(call stage,2_2_scan,flow/scan_swap.tcl,$(BUILD)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_pdn,flow/pdn.tcl,$(BUILD)/2_2_scan.odb))
+$(eval $(call stage,3_1_place,flow/global_place.tcl,$(BUILD)/2_3_pdn.odb))
+$(eval $(call stage,3_2_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_place.odb))
+$(eval $(call stage,3_3_place,flow/place.tcl,$(BUILD)/3_2_stitch.odb,flow/report_placed.tcl flow/checks.tcl))
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/2_3_pdn.odb
+place: $(PLACED).odb
+
+# floorplan and scan targets held against the placed design
+check-floorplan: $(PLACED).odb
+	python3 checks/check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/2_2_scan.def \
+	  --placed $(PLACED).def --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+test-check-floorplan: $(PLACED).odb
+	python3 tests/test_check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/2_2_scan.def \
+	  --placed $(PLACED).def --lef $(CELL_LEFS) $(MACRO_LEFS) --work $(BUILD)/check_floorplan_test
+
+# the placed netlist, with scan_en held at 0, against the RTL
+equiv: $(PLACED).odb
+	$(call timed,equiv,$(EQUIV) --rtl "$(RTL)" --netlist $(PLACED).v --stages $(BUILD)/synth/stages \
+	  --platform $(PLATFORM_DIR) --work $(BUILD)/equiv --threads $(THREADS) > $(BUILD)/equiv.log 2>&1)
+
+# constraints and taps of the placed design, judged by sign-off
+early: $(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/early
+
+ci-flow: $(PLACED).odb check-floorplan
+
+# reference model's own tests
+model-test:
+	python3 -m pytest -q model
+
+# sign-off of the RTL and its bench, with mutants
+signoff-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_rtl
+
+# continuous integration: RTL checks, the flow through global placement, equivalence and early sign-off
+ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early
+
+include flow/back.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
