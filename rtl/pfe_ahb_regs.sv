@@ -216,7 +216,7 @@ module pfe_ahb_regs (
   always_comb begin
     state_next = state;
     if (rst) begin
-      if (bus_transfer || state == HOLD) begin
+      if (bus_transfer || (state == HOLD && capture_valid)) begin
         state_next = HOLD;
       end
       else begin
