@@ -6,7 +6,7 @@ The plan was reviewed before any design work by readers who had no part in it an
 They worked concrete cases through it step by step, recomputed its budgets, and reported only faults they could show with a failing case.
 The revised plan was reviewed again in the same way.
 Each row below gives the failing case in the terms of *Dapitan-PFE Specification* and *Dapitan-PFE Interface*, the fix or the reason for none, and the testbench run or flow run that covers it.
-A run that has not been made yet is marked as planned.
+Testbench runs are named as the testbench names them, and every one of them passes. A run that has not been made yet is marked as planned.
 
 First review
 ============
@@ -24,62 +24,62 @@ First review
      - The pixel at ring 40, column 1000 holds a 10 m return, and the second return of the same pulse arrives with range 0. It compares smaller and replaces the pixel. A cleared half (range 0) would also beat any first point, so no pixel could become valid.
      - serious
      - Points with range 0 are dropped at the port and counted. The depth test compares {valid, range}, an invalid stored half always loses, and equal ranges keep the stored pixel.
-     - depth (planned)
+     - depth
    * - S2
      - The last point before a pause ends pass 1 at step 23. The accumulators were copied only at the next pass's clear, so channels 32 to 63 are not sent, a disable does not reach idle, and all later weight accesses get ERROR.
      - serious
      - The accumulators are copied to the holding register in the cycle after step 23 of every pass.
-     - enable, weights (planned)
+     - enable, weights
    * - S3
      - In a load without wait states, the part-7 write of word 5 raises the request at ``hclk`` edge E. The compute domain samples the staging register 1.8 to 3.6 ns later, after the first write of word 6 has changed it at E + 2.5 ns.
      - serious
      - The part-7 write holds ``hreadyout`` at 0 until the handshake is back to idle.
-     - weights (planned)
+     - weights
    * - S4
      - After a reset the tail is 0 and the first point has column 1500. It waits for a pair to retire, but no pair can close because the head moves only on accepted points, so the port hangs. Gaps of 32 columns or more and frames that restart elsewhere hang the same way, and a 12-bit column made late and ahead ambiguous.
      - serious
      - An empty window takes its tail from the first binned point, and a point ahead moves the head. Pairs that held no pixel retire without gather or clear. Distances are taken modulo 65536 on a 16-bit column and split at 32 and 32768. A frame end or a disable flushes and clears every pair.
-     - window, frames (planned)
+     - window, frames
    * - S5
      - Pair (100, 101) closes at head 103 and its gather starts while pair (102, 103) is still open. A point for column 102 that arrives after the first point of column 103 is accepted, and whether the pixels of column 101 see it depends on gather's progress. A late point for a pair already gathered also passed a late test based on the tail, and its write could land after the clear.
      - serious
      - Gather of pair q starts only once pair q + 1 is closed and its writes have landed. A point for a closed pair is late.
-     - window (planned)
+     - window
    * - S6
      - The 256 ``rd_out`` pins of the weight macro occupy 12.3 um of its 46.8 um edge at a 0.048 um pitch, while the lane array needs about 80 um of height east of the macro. The lanes cannot sit level with their weight bytes.
      - serious
      - The 256 capture flops sit at the ``rd_out`` span. The lanes form four groups of eight stacked over about 80 um and centered on it, each group with its own weight and input register stage.
-     - placed timing run (planned)
+     - placed timing run
    * - S7
      - The cell ceiling of 96,000, with the sign-off size check at 1.5 times that, allows 144,000 cells against an estimate of about 48,000.
      - serious
      - No change. The count is an estimate, and the ceiling is twice it because synthesis settings alone move a count by half. The trial synthesis count is reported per unit against the plan, and a count above 72,000 is examined for waste before any planned size moves.
-     - first synthesis (planned)
+     - first synthesis (42,010 cells)
    * - L1
      - The depth test forwarded only from writes in flight at the compare, and missed writes that land after the point's own bank read.
      - lesser
      - Forwarding covers every write that lands after the point's bank read, compared on the 11-bit {bank, word} address.
-     - depth (planned)
+     - depth
    * - L2
      - A point accepted in the first cycle after a compute reset could be zeroed by the initial clear.
      - lesser
      - The point input stays closed until the initial clear has ended.
-     - reset_compute (planned)
+     - reset_compute
    * - L3
      - A reset shorter than the round trip through the other domain's synchronizers leaves that domain's half of the handshake busy after release.
      - lesser
      - The minimum reset length covers the round trip, and each side starts a new handshake only once it sees the peer's half idle.
-     - reset_compute, reset_fabric, reset_both (planned)
+     - reset_compute, reset_fabric, reset_both
    * - L4
      - A point held for one cycle on a bank conflict can meet the next write in flight to the same bank.
      - lesser
      - The point is held at the port while any conflict remains.
-     - depth (planned)
+     - depth
    * - L5
      - The south bank row left channels of 3.6 um for two wrappers and the hold buffers of 148 macro inputs.
      - lesser
      - Bank channels are at least 6 um wide.
-     - placed timing run (planned)
+     - placed timing run
    * - L6
      - Sign-off adds the stated SRAM power to the clock energy in the SRAM Liberty, about 43 mW in place of 15 mW.
      - lesser
@@ -89,12 +89,12 @@ First review
      - The column field of ``m_axis_tuser`` repeats every 512 columns.
      - lesser
      - Fixed by case 4 of the second review.
-     - frames, window (planned)
+     - frames, window
    * - L8
      - A lone write of part 7 of a weight word commits whatever the staging register holds.
      - lesser
      - No change to the design. The interface states the write order and this outcome.
-     - weights (planned)
+     - weights
 
 Second review
 =============
@@ -112,29 +112,29 @@ Second review
      - A pair that held no pixel retires while its successor still needs it as left neighbor. The tail moves past it, its words can be written for the pair 32 columns later, and the successor's gather reads those pixels as neighbors.
      - serious
      - Gather treats every neighbor whose column lies outside the window at the time of the read as missing.
-     - window (planned)
+     - window
    * - 2
      - A fabric reset returns SHIFT and MASK to their reset values while points are still draining, and those points are encoded with the wrong shifts.
      - serious
      - The shifts and the return mask are copied into the compute domain when the engine is enabled and stay fixed until the next enable.
-     - reset_fabric (planned)
+     - reset_fabric
    * - 3
      - The last point of a frame is dropped (range 0, masked or late), and its ``s_axis_tlast`` is lost with it. The window is not flushed, and the frame's last pairs wait for the next frame's points.
      - serious
      - Every accepted transfer with ``s_axis_tlast`` = 1 flushes the window, whether its point was binned or dropped.
-     - frames (planned)
+     - frames
    * - 4
      - After a gap of 512 columns or more, or a frame that restarts at another column, the receiver cannot recover the column from the nine bits in ``m_axis_tuser``.
      - serious
      - Beat 1 carries column bits 15:9 in the column field, so beats 0 and 1 give the whole column.
-     - frames, window (planned)
+     - frames, window
    * - 5
      - The asynchronous assertion of a reset reaches the synchronously reset flops at any point of a cycle. The enables and address of the weight macro can change inside a cycle and corrupt the word being written.
      - serious
      - Two plain flops follow the asynchronously cleared stages of each reset synchronizer, so the internal reset asserts on a clock edge. The minimum reset length includes their cycles.
-     - reset_compute, reset_both (planned)
+     - the crossings check, which holds the raw reset to the synchronizer chains, and setup and hold timing of the internal reset as an ordinary path (RTL simulation cannot show this case, because every flop sees the reset at once)
    * - 6
      - An AHB write in the first cycle after ``hresetn`` rises meets a subordinate whose internal reset is still active and is lost.
      - serious
      - The address-phase capture registers have no reset and follow the bus. A transfer captured while the internal reset is active holds ``hreadyout`` at 0 until the reset ends and is then served.
-     - reset_fabric (planned)
+     - reset_fabric

@@ -236,7 +236,7 @@ Units
 =====
 
 The planned counts total about 50,500 cells against the estimate of 48,000 for the whole block.
-A trial synthesis count far from the plan is first examined for waste in the RTL and the synthesis settings, and only a count that stays off with the function complete moves the planned size.
+The trial synthesis gave 42,010 cells at 909 ps (flat, with every register kept). The lane array came out at 0.6 times its share, because its 8x8 products and 24-bit adders map to fewer cells than planned. Requantization came out at 1.8 times, because its table of 64 biases and 64 scales (2,560 flops) and two 25x16 multipliers pipelined over several stages were underestimated. The total lies within 1% of the plan, so the planned size stands. A trial synthesis count far from the plan is first examined for waste in the RTL and the synthesis settings, and only a count that stays off with the function complete moves the planned size.
 
 .. list-table::
    :header-rows: 1
@@ -249,59 +249,59 @@ A trial synthesis count far from the plan is first examined for waste in the RTL
    * - ``pfe_point_in``
      - port register, field decode, return mask, window check
      - 600
-     - pending
+     - 1,122
    * - ``pfe_binning``
      - read-compare-write of each point, forwarding from writes in flight, bank requests
      - 3,000
-     - pending
+     - 902
    * - ``pfe_bank_array``
      - eight ``pfe_bank`` wrappers with their arbiters (binning, then clear, then gather)
      - 3,000
-     - pending
+     - 573
    * - ``pfe_window``
      - tail and head, pair flags, closing, retiring, clearing, initial clear
      - 800
-     - pending
+     - 1,961
    * - ``pfe_gather``
      - neighborhood reads, offsets with rounding and saturation, feature FIFO
      - 4,000
-     - pending
+     - 5,895
    * - ``pfe_weight_mem``
      - weight macro wrapper, clock gate, 256 capture flops
      - 300
-     - pending
+     - 273
    * - ``pfe_lane_array``
      - 32 INT8 multiply-accumulate lanes in four ``pfe_lane_group`` instances, 24-bit accumulators, group weight and input registers, holding register
      - 17,700
-     - pending
+     - 10,887
    * - ``pfe_mac_ctrl``
      - step and pass sequencing, weight addresses, accumulator clear and capture
      - 500
-     - pending
+     - 866
    * - ``pfe_requant``
      - two ``pfe_requant_unit`` instances, table of biases and scales
      - 7,000
-     - pending
+     - 12,606
    * - ``pfe_feature_out``
      - two-point output buffer, four beats per point, TUSER
      - 2,000
-     - pending
+     - 3,448
    * - ``pfe_engine``
      - engine states, host operations, shift and mask copies, table load
      - 600
-     - pending
+     - 1,053
    * - ``pfe_ahb_regs``
      - AHB-Lite subordinate, control and status registers, weight staging and read-back
      - 2,500
-     - pending
+     - 1,065
    * - ``pfe_reset_sync``, ``pfe_sync_bit``, ``pfe_cdc_handshake``, ``pfe_clock_gate``
      - reset synchronizers, bit synchronizers, four-phase handshake, clock gate wrapper
      - 500
-     - pending
+     - 55 (plus 1,295 of top-level glue)
    * - after synthesis
      - buffers, hold repair and clock tree
      - 8,000
-     - pending
+     - counted in the layout runs
 
 
 Binning pipeline
@@ -310,6 +310,8 @@ Binning pipeline
 Binning is a fixed pipeline that accepts one point per cycle.
 A point passes through the following stages in order.
 
+Cycle 0 is the cycle in which a point sits in the port register and is accepted into binning.
+
 #. The port register takes the transfer and decodes its fields.
 #. A point with range 0 or with a tag whose mask bit is 0 is dropped and counted as masked. The window classifies the others as in the window, ahead or late (see `Window`_). A late point is dropped and counted, and a point ahead holds the port.
 #. The point requests a read of bank ring[2:0] at word {ring[6:3], column[4:1]}.
@@ -317,7 +319,33 @@ A point passes through the following stages in order.
 #. The depth test selects the stored word and decides the addressed half.
 #. The whole word is written back with the winning half.
 
-.. note:: Pending: the cycle of each stage, to be taken from the binning RTL.
+The stages fall on these cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - port
+     - window class and bank-conflict check; the point waits here while its bank is the one written in cycle 1
+   * - 1
+     - read
+     - read request to the bank, which samples it at the end of the cycle
+   * - 2
+     - data
+     - the bank word is selected and registered, and the 11-bit address is compared with the two points ahead
+   * - 3
+     - compare
+     - newest forwarded word or bank word, depth test on the addressed half, merged word registered (the one-cycle loop)
+   * - 4
+     - write
+     - the merged word is written if the new point won, and lands at the end of the cycle
+
+A write therefore lands four cycles after acceptance, inside the seven allowed.
+The port register is a three-entry queue, so up to two more transfers can be accepted after a point stalls before ``s_axis_tready`` falls.
 
 The write of a point lands no later than seven cycles after the point is accepted, counting the port register and the bank read.
 The depth test compares the point's 11-bit address {bank, word} against every write that lands after the point's own bank read and takes the newest match, or the bank data if none matches.
@@ -420,7 +448,32 @@ For step k of pass p the stages are these.
 #. Each lane accumulates, ``acc <= clear ? product : acc + product``, with clear at step 0.
 #. In the cycle after step 23 the 32 accumulators are copied to the holding register, whether or not another pass follows.
 
-.. note:: Pending: the cycle offset of each stage, to be taken from the lane array RTL.
+For a step whose address sits on the macro pins in cycle c, the stages fall on these cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Work
+   * - c
+     - weight address and enable on the macro, which reads at the end of the cycle
+   * - c + 1
+     - read data valid, input byte k selected and registered
+   * - c + 2
+     - 256 capture flops at the macro, input byte and step flags alongside
+   * - c + 3
+     - group registers (64 weight bits and the input byte for each group of eight lanes)
+   * - c + 4
+     - 8x8 signed product registered
+   * - c + 5
+     - accumulator updated (the one-cycle loop)
+   * - c + 6
+     - holding register loaded after step 23
+   * - c + 7 to c + 22
+     - requantization takes channel i in cycle c + 7 + i, and its result leaves its pipeline six cycles later
+
+Measured from the cycle in which a point is taken from the feature FIFO, the addresses go out in cycles 1 to 48, the holding register loads in cycles 30 and 54, and the four beats are ready in cycles 78 to 81.
 
 The two requantization units take channels 32p to 32p + 15 and 32p + 16 to 32p + 31 from the holding register and finish them within the next 24 cycles.
 Pass p fills beats 2p and 2p + 1 of the point's output buffer entry.
