@@ -495,6 +495,24 @@ def run_window():
         column_points(stream, rng, 35, range(0, 128, 2))
         column_points(stream, rng, 36, range(0, 128, 9), last=True)
         run.segment(stream, config, SET_MAIN, flags=CHECK_COUNTERS, ready=hold)
+
+    # a point far ahead makes the window jump to its pair, and the next point lies just inside
+    # the late split measured from that exact tail; both heads have bit 2 set
+    for base, head, distance in ((1000, 1044, 32764), (2000, 2053, 32767)):
+        stream = Stream()
+        column_points(stream, rng, base, (40, 41))
+        column_points(stream, rng, head, (40, 52, 53))
+        tail = head - (1 if head & 1 else 2)
+        stream.point(2800, 66, 41, tail + distance, last=True)
+        run.segment(stream, config, SET_MAIN, flags=CHECK_COUNTERS)
+
+    # after a jump the tail pair is empty, and a frame end on a point for it arrives while its
+    # write is still in flight
+    stream = Stream()
+    column_points(stream, rng, 3000, (70, 71))
+    stream.point(2500, 30, 71, 3050)
+    stream.point(2600, 40, 70, 3049, last=True)
+    run.segment(stream, config, SET_MAIN, flags=CHECK_COUNTERS)
     return run
 
 

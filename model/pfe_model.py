@@ -210,6 +210,7 @@ class Encoder:
         self.next_gather = 0
         self.pixels = {}
         self.filled_pairs = set()
+        self.tail_known = None
 
     # unwrapped coordinates: columns are counted from the base of the window
     def _unwrap(self, column, tail):
@@ -222,6 +223,14 @@ class Encoder:
     def _tail_high(self):
         first_open = (self.head - 1) >> 1
         return max(self.tail_low, 2 * first_open)
+
+    # a point that stays ahead of the window until every held pair is cleared makes the window
+    # jump, which puts the tail exactly at the first open pair
+    def _settles(self, position):
+        reach = self._tail_high()
+        if self.filled_pairs:
+            reach = max(reach, 2 * max(self.filled_pairs) + 2)
+        return position - reach >= WINDOW_COLUMNS
 
     def _classify(self, column, tail):
         distance = (column - tail % COLUMN_MODULUS) % COLUMN_MODULUS
@@ -253,8 +262,12 @@ class Encoder:
             self.tail_low = base
             self.head = base + (point.column & 1)
             self.next_gather = base >> 1
-        low = self._classify(point.column, self.tail_low)
-        high = self._classify(point.column, self._tail_high())
+            self.tail_known = base
+        if self.tail_known is not None:
+            low = high = self._classify(point.column, self.tail_known)
+        else:
+            low = self._classify(point.column, self.tail_low)
+            high = self._classify(point.column, self._tail_high())
         if low[0] != high[0] or low[1] != high[1]:
             raise AmbiguousTiming(
                 f"column {point.column} tail between {self.tail_low} and {self._tail_high()}"
@@ -264,8 +277,12 @@ class Encoder:
             return "late"
         position = low[1]
         if position > self.head:
+            settled = self._settles(position)
             self.head = position
+            self.tail_known = self._tail_high() if settled else None
         self.tail_low = max(self.tail_low, (position - WINDOW_COLUMNS + 2) & ~1)
+        if self.tail_known is not None:
+            self.tail_low = max(self.tail_low, self.tail_known)
         key = (point.ring, position)
         stored = self.pixels.get(key)
         if stored is None or point.range < stored[0]:

@@ -222,3 +222,14 @@ def test_beats_carry_column_high_bits_on_beat_one():
     assert (users[1] >> 7) & 0x1FF == 0xABCD >> 9
     assert (users[2] >> 7) & 0x1FF == 0xABCD & 0x1FF
     assert column_from_beats(users[0], users[1]) == 0xABCD
+
+
+def test_jump_fixes_the_tail():
+    encoder = session()
+    encoder.push(encode_point(100, 1, 0, 1000))
+    encoder.push(encode_point(100, 1, 0, 1044))
+    assert encoder.tail_known == 1042
+    assert encoder.push(encode_point(100, 1, 1, 1042 + 32767)) == "binned"
+    assert encoder.tail_known == 1042 + 32766
+    encoder.push(encode_point(100, 1, 0, 1042 + 32769))
+    assert encoder.tail_known is None

@@ -618,8 +618,17 @@ module pfe_tb;
 
   // port rules while the compute domain is in reset and during its initial clear
   initial begin : compute_port_rules
+    int since_frame_end;
+    since_frame_end = 100;
     forever begin
       @(posedge clk);
+
+      // a frame end closes the port at once, and its flush starts at the earliest two cycles later
+      if (since_frame_end < 3 && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready rose %0d cycles after a transfer with tlast", since_frame_end + 1));
+      if (since_frame_end < 100) since_frame_end++;
+      if (s_axis_tvalid && s_axis_tready && s_axis_tlast) since_frame_end = 0;
+
       if (!rst_n && cycle - compute_fall_cycle >= 5) begin
         if (s_axis_tready !== 1'b0) fail("s_axis_tready not 0 during compute reset");
         if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not 0 during compute reset");
