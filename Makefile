@@ -97,7 +97,7 @@ model-test:
 
 # sign-off of the RTL and its bench, with mutants
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_rtl
 
 # continuous integration: RTL checks, the flow through global placement, equivalence and early sign-off
 ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early

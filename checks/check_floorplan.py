@@ -50,6 +50,18 @@ def read_lef(paths):
     return cells
 
 
+def pin_box(rect, x, y, orient, units):
+    """A pin's shape in microns, from its DEF rectangle turned by the pin's orientation."""
+    x1, y1, x2, y2 = rect
+    corners = [(x1, y1), (x2, y2)]
+    turn = {"N": lambda a, b: (a, b), "S": lambda a, b: (-a, -b), "E": lambda a, b: (b, -a), "W": lambda a, b: (-b, a),
+            "FN": lambda a, b: (-a, b), "FS": lambda a, b: (a, -b), "FE": lambda a, b: (b, a), "FW": lambda a, b: (-b, -a)}[orient]
+    points = [turn(a, b) for a, b in corners]
+    xs = [x + a for a, _ in points]
+    ys = [y + b for _, b in points]
+    return (min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units)
+
+
 def section(text, name):
     match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
     return match.group(1) if match else ""
@@ -74,14 +86,19 @@ def read_def(path):
     pins = {}
     for match in re.finditer(r"^\s+- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.M | re.S):
         name, net, rest = match.groups()
-        layer = re.search(r"\+ LAYER (\S+)", rest)
-        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", rest)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
         direction = re.search(r"\+ DIRECTION (\S+)", rest)
+        box = None
+        if layer and place:
+            box = pin_box([int(value) for value in layer.groups()[1:]], int(place.group(1)), int(place.group(2)),
+                          place.group(3), units)
         pins[name.replace("\\", "")] = {
             "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(1)) / units if place else None,
             "y": int(place.group(2)) / units if place else None,
+            "box": box,
             "special": "+ SPECIAL" in rest,
         }
     blockages = []
@@ -244,8 +261,7 @@ def main():
     inside = [name for name, component in placed["components"].items()
               if component["status"] and overlaps(outline(component, cells), keepout)]
     report.check("keep-out has no cells or macros", not inside, ", ".join(inside[:5]))
-    inside_pins = [name for name, pin in placed["pins"].items()
-                   if pin["x"] is not None and keepout[0] <= pin["x"] <= keepout[2] and keepout[1] <= pin["y"] <= keepout[3]]
+    inside_pins = [name for name, pin in placed["pins"].items() if pin["box"] is not None and overlaps(pin["box"], keepout)]
     report.check("keep-out has no pins", not inside_pins, ", ".join(inside_pins[:5]))
     for layer in ["PLACEMENT"] + SIGNAL_LAYERS:
         blocked = any(kind == layer and covers(box, keepout) for kind, box in placed["blockages"])
@@ -254,20 +270,28 @@ def main():
     # pin sides and layers
     wrong_side = []
     wrong_layer = []
+    outside = []
     for name, pin in placed["pins"].items():
         if pin["special"]:
             continue
+        box = pin["box"]
+        if box is None:
+            wrong_side.append(name)
+            continue
         if name.startswith("s_axis_"):
-            ok = abs(pin["x"] - die[0]) < 1e-3
+            ok = abs(box[0] - die[0]) < 1e-3
         elif name.startswith("m_axis_"):
-            ok = abs(pin["x"] - die[2]) < 1e-3
+            ok = abs(box[2] - die[2]) < 1e-3
         else:
-            ok = abs(pin["y"] - die[3]) < 1e-3
+            ok = abs(box[3] - die[3]) < 1e-3
         if not ok:
             wrong_side.append(name)
+        if box[0] < die[0] - 1e-6 or box[1] < die[1] - 1e-6 or box[2] > die[2] + 1e-6 or box[3] > die[3] + 1e-6:
+            outside.append(name)
         if pin["layer"] not in SIGNAL_LAYERS:
             wrong_layer.append(name)
     report.check("point input west, feature output east, the rest north", not wrong_side, ", ".join(wrong_side[:5]))
+    report.check("pin shapes inside the die", not outside, ", ".join(outside[:5]))
     report.check("signal pins on M1 to M7", not wrong_layer, ", ".join(wrong_layer[:5]))
 
     # routing layers of the flow

@@ -11,7 +11,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 BACK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: cts route final views eco back-checks loop-report clock-report vt-share keepout scan-shift xprop test-back-checks
+.PHONY: cts route final views eco picture signoff back-checks loop-report clock-report vt-share keepout scan-shift xprop test-back-checks
 
 $(eval $(call stage,4_1_cts,flow/cts.tcl,$(PLACED).odb,$(BACK_COMMON)))
 $(eval $(call stage,5_3_fill,flow/route.tcl,$(BUILD)/4_1_cts.odb,$(BACK_COMMON)))
@@ -41,6 +41,20 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_4_eco.odb flow/finish.tcl flow/stream.p
 	  $(PNR) flow/finish.tcl > $(ECO_BUILD)/6_final.log 2>&1 || { tail -40 $(ECO_BUILD)/6_final.log; exit 1; }
 
 eco: $(ECO_BUILD)/6_final.odb
+
+# picture of the final layout for the documents, drawn by OpenROAD without a display
+$(BUILD)/layout.png: $(FINAL).odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture in $@"; exit 1; }
+
+picture: $(BUILD)/layout.png
+
+# Sign-off rebuilds whatever is out of date from synthesis to the GDS and the views, then runs the
+# project's layout checks and the whole sign-off run. Both run before either result counts.
+signoff: final views picture check-floorplan
+	@status=0; $(MAKE) --no-print-directory back-checks || status=1; \
+	  signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; exit $$status
 
 # checks of the final layout, each ending in one result line
 # A check passes only when it exits with 0 and prints its result line.

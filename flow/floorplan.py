@@ -11,6 +11,7 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 M4_OFFSET, M4_PITCH = 0.012, 0.048
 M5_OFFSET, M5_PITCH = 0.012, 0.048
+PIN_WIDTH, PIN_LENGTH = 0.024, 0.084
 BANK = "fakeram_256x64"
 WEIGHTS = "fakeram7_64x256"
 
@@ -243,11 +244,21 @@ def main():
     east = Edge(2.0, die_height - 2.0, M4_OFFSET, M4_PITCH)
     north = Edge(2.0, die_width - 2.0, M5_OFFSET, M5_PITCH)
 
+    # A pin's shape lies wholly inside the die with its outer end on the edge, since a shape
+    # that crosses the edge leaves the router no access for a later incremental route.
+    inset = PIN_LENGTH / 2
+    sizes = {"west": (PIN_LENGTH, PIN_WIDTH), "east": (PIN_LENGTH, PIN_WIDTH), "north": (PIN_WIDTH, PIN_LENGTH)}
+
     def place(edge_name, edge, layer, names, centre, pitch):
         spacing = max(1, round(pitch / edge.pitch))
         for name, position in zip(names, edge.block(centre, len(names), spacing)):
-            x, y = {"west": (0.0, position), "east": (die_width, position), "north": (position, die_height)}[edge_name]
-            pins.append({"name": name, "edge": edge_name, "layer": layer, "x": x, "y": y})
+            x, y = {
+                "west": (inset, position),
+                "east": (round(die_width - inset, 4), position),
+                "north": (position, round(die_height - inset, 4)),
+            }[edge_name]
+            width, height = sizes[edge_name]
+            pins.append({"name": name, "edge": edge_name, "layer": layer, "x": x, "y": y, "width": width, "height": height})
 
     # point input: beside the binning band
     point = bits(ports, "s_axis_tdata") + ["s_axis_tvalid", "s_axis_tlast", "s_axis_tready"]
@@ -314,9 +325,9 @@ def main():
     ]
     for macro in macros:
         lines.append(f"  {{{macro['role']} {macro['index']} {macro['x']} {macro['y']} {macro['orient']}}}")
-    lines += ["}", "", "# pins: port, layer, x, y", "set pin_places {"]
+    lines += ["}", "", "# pins: port, layer, centre x and y, width, height", "set pin_places {"]
     for pin in pins:
-        lines.append(f"  {{{pin['name']} {pin['layer']} {pin['x']} {pin['y']}}}")
+        lines.append(f"  {{{pin['name']} {pin['layer']} {pin['x']} {pin['y']} {pin['width']} {pin['height']}}}")
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     print(f"die {die_width} x {die_height} um, core {core_area:.1f} um2, utilization {plan['utilization']:.4f}")

@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
 
 # pins
 foreach place $pin_places {
-  lassign $place name layer x y
-  place_pin -pin_name $name -layer $layer -location [list $x $y]
+  lassign $place name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
 
 # keep-out: no rows, cells or signal wires

@@ -21,7 +21,12 @@ def turn_weights(text):
 
 
 def move_point_pin_south(text):
-    return re.sub(r"(- s_axis_tdata\[0\] .*?\+ (?:PLACED|FIXED) \( )0 \d+( \))", r"\g<1>30000 0\2", text, count=1, flags=re.S)
+    return re.sub(r"(- s_axis_tdata\[0\] .*?\+ (?:PLACED|FIXED) \( )\d+ \d+( \))", r"\g<1>30000 42\2", text, count=1, flags=re.S)
+
+
+def move_pin_across_edge(text):
+    return re.sub(r"(- clk .*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)( \))", lambda match: f"{match.group(1)}{int(match.group(2)) + 42}{match.group(3)}",
+                  text, count=1, flags=re.S)
 
 
 def drop_keepout_blockage(text):
@@ -37,6 +42,7 @@ DOCTORS = {
     "bank turned away from its channel": turn_bank,
     "weight macro pins west": turn_weights,
     "point input pin on the south edge": move_point_pin_south,
+    "pin across the die edge": move_pin_across_edge,
     "keep-out open on M3": drop_keepout_blockage,
     "scan chain cut": break_chain,
 }

@@ -1,0 +1,14 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $build/6_final.def
+
+# cells, macros, pins and signal wires, without the supply grid that would cover them
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list {Instances/Physical/Fill cell} false] $build/layout.png
