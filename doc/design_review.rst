@@ -49,7 +49,7 @@ First review
      - The 256 ``rd_out`` pins of the weight macro occupy 12.3 um of its 46.8 um edge at a 0.048 um pitch, while the lane array needs about 80 um of height east of the macro. The lanes cannot sit level with their weight bytes.
      - serious
      - The 256 capture flops sit at the ``rd_out`` span. The lanes form four groups of eight stacked over about 80 um and centered on it, each group with its own weight and input register stage.
-     - placed timing run
+     - placed timing run R2, routed run R5
    * - S7
      - The cell ceiling of 96,000, with the sign-off size check at 1.5 times that, allows 144,000 cells against an estimate of about 48,000.
      - serious
@@ -79,12 +79,12 @@ First review
      - The south bank row left channels of 3.6 um for two wrappers and the hold buffers of 148 macro inputs.
      - lesser
      - Bank channels are at least 6 um wide.
-     - placed timing run
+     - placed timing run R2, routed run R5
    * - L6
      - Sign-off adds the stated SRAM power to the clock energy in the SRAM Liberty, about 43 mW in place of 15 mW.
      - lesser
      - The limit stays as required. Each bank wrapper gates its macro's clock, and the grid is sized for the figure that sign-off counts.
-     - power and IR run (planned)
+     - power and IR run R5 (45.98 mW with 20.21 mW in the SRAMs, 1.21% drop)
    * - L7
      - The column field of ``m_axis_tuser`` repeats every 512 columns.
      - lesser

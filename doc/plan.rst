@@ -552,6 +552,11 @@ The macros take 8 x 16.72 x 42.0 um plus 33.25 x 46.8 um, or 7,174 um2.
 The plan's estimate of about 6,300 um2 of cells (0.13 um2 a cell on average) gives about 25,400 um2 of core, which is 184 x 138 um.
 The trial synthesis area replaces the estimate, and the outline is fixed at RTL freeze.
 
+RTL freeze is declared at commit fd2a9f9 of the repository.
+Synthesis there gives 7,095.5 um2 of standard cells with scan flops, so the core is (7,095.5 + 7,174.0) / 0.53 = 26,924 um2 before it is snapped to the placement grid.
+The outline is fixed at a die of 191.970 x 143.910 um (27,626 um2) and a core of 189.81 x 141.75 um (26,906 um2), with a core margin of 1.08 um, and the starting utilization is 53.04%.
+A later RTL change needs a reason from a report, a review or a failing test, and keeps this outline.
+
 The keep-out is an 18 x 18 um square at the southwest corner, reserved for the SoC's thermal and process monitor.
 It holds no rows, cells, macros, pins or block signal routing on M1 to M7.
 

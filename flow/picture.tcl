@@ -10,5 +10,5 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_def $build/6_final.def
 
 # cells, macros, pins and signal wires, without the supply grid that would cover them
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option [list {Instances/Physical/Fill cell} false] $build/layout.png

@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are setup at SS and hold at FF with
+extracted parasitics once the layout is routed, and with ideal clocks before. Each run's record is
+in the file named in its first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``r01_trial_synthesis``
+     - working tree after de83219
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,010 cells
+   * - ``r02_placed_timing``
+     - working tree after de83219
+     - global placement
+     - +21.9 ps
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 7,095.5 um2 cells, 53.04%
+   * - ``r03_back_half_trial``
+     - working tree after fa0854e
+     - GDS (copy)
+     - +32.6 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0 (router)
+     - not recorded
+   * - ``r04_rtl_signoff``
+     - 99e7c20
+     - RTL and bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r05_first_full_pass``
+     - fd2a9f9
+     - GDS, whole sign-off
+     - +46.9 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 7,597 um2 cells, 55.4%
