@@ -268,6 +268,9 @@ It is 0 in reset, during the initial clear, outside RUN, during a window flush, 
 A point with range 0, or with a tag whose bit is 0 in the return mask copied at enable, is dropped and counted as masked.
 A point for a closed pair, or with a column behind the window's tail (a distance of 32768 or more modulo 65536), is dropped and counted as late.
 The window classes are defined in *Dapitan-PFE Specification*, section Window.
+The distance is taken from the tail, and the tail can lag the first open pair by up to 15 pairs while gather and clear catch up.
+A point whose distance from the first open pair lies from 32738 to 32767 can therefore be late or ahead, depending on that timing, and either outcome is allowed.
+After a transfer with ``s_axis_tlast`` = 1, ``s_axis_tready`` falls at once and stays 0 until the flush has ended, which takes at least three cycles.
 Every accepted transfer with ``s_axis_tlast`` = 1 flushes the window after its point is handled, whether that point was binned or dropped.
 
 Four 32-bit counters wrap at 2^32 and are cleared only by the compute reset.
