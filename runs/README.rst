@@ -62,3 +62,21 @@ in the file named in its first column.
      - 0
      - 0
      - 7,597 um2 cells, 55.4%
+   * - ``r06_record``
+     - fd2a9f9
+     - sign-off, recorded
+     - +46.9 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 7,597 um2 cells, 55.4%
+   * - ``r07_release``
+     - b1b76ff
+     - clean rebuild, SIGNOFF PASS
+     - +46.9 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 7,597 um2 cells, 55.4%
