@@ -93,3 +93,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_point"
 max = 48
+
+# outline fixed at RTL freeze: die 191.970 x 143.910 um, a 4:3 rectangle at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 27626
+max = 27627
