@@ -35,6 +35,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# clock gates on register groups that hold under an enable
+# Their test enable comes out tied low, and the scan swap stage moves it to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L
+
 # units stay apart in the cell names only
 set_keep_hierarchy -all -across
 
