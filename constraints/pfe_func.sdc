@@ -72,12 +72,15 @@ set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[15]}]
 # asynchronous resets
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
 set_input_delay {*}$hclk_edge 0 [get_ports hresetn]
-# rst_n reaches only the asynchronous clears of its synchronizer, which must see it within one compute period
-set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+# Each reset port reaches the asynchronous clears of its synchronizer, which must see it within one
+# compute period. Synthesis merges the scan bypass into some clock gate enables, so the port also
+# reaches them on paths that test_mode at 0 makes false but that case analysis cannot remove. The
+# bound names the capturing clock, because a bound from the port alone makes synthesis leave every
+# enable that the bypass reaches without a clock gate.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 # rst_n is asserted at any time, so it has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
-# hresetn reaches only the asynchronous clears of its synchronizer, bounded like rst_n
-set_max_delay 900 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay 900 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks hclk]
 # hresetn is asserted at any time, so it has no hold relation to hclk
 set_false_path -hold -from [get_ports hresetn]
 

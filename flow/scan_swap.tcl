@@ -31,4 +31,27 @@ foreach flop $flops {
 }
 puts "scan flops: [llength $flops]"
 
+# Synthesis ties the test enable of the clock gates that it inferred low. Each goes to scan_en, so
+# that every flop behind a gate shifts.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  set tied 0
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    error "clock gate [$inst getName] has its test enable on [$net getName], neither tied low nor scan_en"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+puts "clock gates moved to scan_en: $gates"
+
 save_stage 2_2_scan

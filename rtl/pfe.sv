@@ -179,6 +179,7 @@ module pfe (
   pfe_ahb_regs u_ahb_regs (
     .hclk(hclk),
     .rst(hrst),
+    .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),

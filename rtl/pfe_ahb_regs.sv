@@ -1,6 +1,7 @@
 module pfe_ahb_regs (
   input  logic         hclk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         hsel,
   input  logic [11:0]  haddr,
@@ -90,6 +91,10 @@ module pfe_ahb_regs (
   logic [3:0]  intensity_shift_next;
   logic [4:0]  requant_shift_next;
   logic [3:0]  return_mask_next;
+  logic        shift_enable;
+  logic        shift_clk;
+  logic        mask_enable;
+  logic        mask_clk;
   logic        quiet;
   logic        weight_allowed;
   logic        csr_allowed;
@@ -113,6 +118,8 @@ module pfe_ahb_regs (
   logic [2:0]  response_part;
   logic [31:0] response_word;
   logic [7:0]  staging_write;
+  logic        read_enable;
+  logic        read_clk;
   logic        unused_bus;
 
   // byte lanes and the sequential flag carry nothing for word accesses
@@ -320,17 +327,50 @@ module pfe_ahb_regs (
   always_ff @(posedge hclk) begin
     if (rst) begin
       ctrl_enable <= 1'b0;
-      csr_range_shift <= 4'd0;
-      csr_intensity_shift <= 4'd0;
-      csr_requant_shift <= 5'd0;
-      csr_return_mask <= 4'hf;
     end
     else begin
       ctrl_enable <= enable_next;
-      csr_range_shift <= range_shift_next;
-      csr_intensity_shift <= intensity_shift_next;
-      csr_requant_shift <= requant_shift_next;
-      csr_return_mask <= return_mask_next;
+    end
+  end
+
+  // SHIFT and MASK run on gated clocks, which tick only in reset and on a write. The reset is
+  // part of the enables, so synthesis can't infer these gates.
+  assign shift_enable = rst || write_shift;
+  assign mask_enable = rst || write_mask;
+
+  pfe_clock_gate u_shift_gate (
+    .clk_in(hclk),
+    .enable(shift_enable),
+    .test_enable(scan_en),
+    .clk_out(shift_clk)
+  );
+
+  pfe_clock_gate u_mask_gate (
+    .clk_in(hclk),
+    .enable(mask_enable),
+    .test_enable(scan_en),
+    .clk_out(mask_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    if (rst) begin
+      csr_range_shift <= 4'd0;
+      csr_intensity_shift <= 4'd0;
+      csr_requant_shift <= 5'd0;
+    end
+    else begin
+      csr_range_shift <= hwdata[3:0];
+      csr_intensity_shift <= hwdata[11:8];
+      csr_requant_shift <= hwdata[20:16];
+    end
+  end
+
+  always_ff @(posedge mask_clk) begin
+    if (rst) begin
+      csr_return_mask <= 4'hf;
+    end
+    else begin
+      csr_return_mask <= hwdata[3:0];
     end
   end
 
@@ -421,14 +461,25 @@ module pfe_ahb_regs (
   assign response_part = request_op == OP_COUNT ? 3'd0 : capture_addr[4:2];
   assign response_word = response_data[32 * response_part +: 32];
 
-  always_ff @(posedge hclk) begin
+  // hrdata runs on a gated clock that ticks in reset and when either source loads it
+  assign read_enable = rst || (decide && action == ACT_READ)
+                       || (state == WAIT && response_valid && request_op != OP_WRITE);
+
+  pfe_clock_gate u_read_gate (
+    .clk_in(hclk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .clk_out(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst) begin
       hrdata <= 32'd0;
     end
     else if (decide && action == ACT_READ) begin
       hrdata <= read_value;
     end
-    else if (state == WAIT && response_valid && request_op != OP_WRITE) begin
+    else begin
       hrdata <= response_word;
     end
   end
