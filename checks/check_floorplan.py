@@ -246,12 +246,20 @@ def main():
     die = placed["die"]
     width, height = die[2] - die[0], die[3] - die[1]
 
-    # outline and utilization
+    # frozen outline, and the starting utilization that it gives
+    frozen = (0.0, 0.0, settings["die_width"], settings["die_height"])
+    report.check(f"outline {width:.3f} x {height:.3f} um",
+                 all(abs(value - target) < 1e-3 for value, target in zip(die, frozen)),
+                 f"not the frozen {frozen[2]:.3f} x {frozen[3]:.3f} um")
+    margin = settings["core_margin"]
+    core = (margin, margin, frozen[2] - margin, frozen[3] - margin)
+    rows = placed["rows"]
+    extent = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[3] for row in rows))
+    report.check("core rows within the frozen core", extent[0] >= core[0] - 1e-3 and extent[1] >= core[1] - 1e-3
+                 and extent[2] <= core[2] + 1e-3 and extent[3] <= core[3] + 1e-3, f"rows span {extent}")
     utilization = start_utilization(start, cells)
-    report.check(f"starting utilization {utilization:.4f}", abs(utilization - settings["utilization"]) <= 0.01,
-                 f"target {settings['utilization']}")
-    ratio = settings["aspect_width"] / settings["aspect_height"]
-    report.check(f"outline {width:.3f} x {height:.3f} um", abs(width / height - ratio) <= 0.01 * ratio, f"not {ratio:.4f}")
+    report.check(f"starting utilization {utilization:.4f}", utilization <= settings["place_density"],
+                 f"above the placement density {settings['place_density']}")
 
     # keep-out: no rows, cells, macros or pins, and blockages for placement and every signal layer
     size = settings["keepout_size"]

@@ -168,22 +168,19 @@ def main():
     if cells.get(BANK) != 8 or cells.get(WEIGHTS) != 1:
         raise SystemExit(f"expected 8 {BANK} and 1 {WEIGHTS}, found {cells.get(BANK)} and {cells.get(WEIGHTS)}")
 
-    # 4:3 die whose core holds cells and macros at the starting utilization
+    # frozen outline, checked against what the netlist needs at the placement density
     margin = settings["core_margin"]
-    core_target = (cell_area + macro_area) / settings["utilization"]
-    across = settings["aspect_width"]
-    up = settings["aspect_height"]
-    # (across * k - 2 * margin) * (up * k - 2 * margin) = core_target
-    a = across * up
-    b = -2 * margin * (across + up)
-    c = 4 * margin * margin - core_target
-    scale = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap(across * scale - 2 * margin, SITE_WIDTH)
-    core_height = snap(up * scale - 2 * margin, ROW_HEIGHT)
-    die_width = round(core_width + 2 * margin, 4)
-    die_height = round(core_height + 2 * margin, 4)
+    die_width = settings["die_width"]
+    die_height = settings["die_height"]
+    core_width = round(die_width - 2 * margin, 4)
+    core_height = round(die_height - 2 * margin, 4)
     core = (margin, margin, round(margin + core_width, 4), round(margin + core_height, 4))
     core_area = core_width * core_height
+    density = cell_area / (core_area - macro_area)
+    print(f"starting utilization {(cell_area + macro_area) / core_area:.4f}, "
+          f"cell density outside the macros {density:.4f}, placement density {settings['place_density']}")
+    if density > settings["place_density"]:
+        raise SystemExit(f"cells of {cell_area:.1f} um2 do not fit the frozen core at density {settings['place_density']}")
     keepout = settings["keepout_size"]
 
     # banks: two rows of two mirrored pairs, pin edges facing a channel, read pins facing the band

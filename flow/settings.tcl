@@ -1,7 +1,7 @@
 # floorplan
-set utilization 0.53
-set aspect_width 4
-set aspect_height 3
+# The outline is frozen: 53% starting utilization of the netlist at RTL freeze, 4:3.
+set die_width 191.970
+set die_height 143.910
 set core_margin 1.08
 set keepout_size 18.0
 set bank_channel 10.8
@@ -38,3 +38,4 @@ set scan_en_fanout 32
 # placed timing reports
 set loop_depth_test {u_binning.update_word*}
 set loop_accumulate {u_lane_array.*u_lane.acc*}
+

@@ -33,6 +33,11 @@ def drop_keepout_blockage(text):
     return re.sub(r"\n\s+- LAYER M3 RECT \( 0 0 \) \( \d+ \d+ \) ;", "", text, count=1)
 
 
+def grow_die(text):
+    return re.sub(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", lambda match: f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 216} {match.group(2)} )",
+                  text, count=1)
+
+
 def break_chain(text):
     return re.sub(r" \( [^()]* SI \)", "", text, count=1)
 
@@ -45,6 +50,7 @@ DOCTORS = {
     "pin across the die edge": move_pin_across_edge,
     "keep-out open on M3": drop_keepout_blockage,
     "scan chain cut": break_chain,
+    "die other than the frozen one": grow_die,
 }
 
 
