@@ -7,17 +7,13 @@ proc fail {message} {
   lappend ::failures $message
 }
 
-proc pin_names {pins} {
-  lmap pin $pins { get_full_name $pin }
-}
-
-# clock and data pins of the registers whose names match a pattern
-proc register_pins {pattern pin} {
+# pins of the registers whose names match a pattern, chosen by a pin filter
+proc register_pins {pattern filter} {
   set cells [get_cells -quiet $pattern]
   if {![llength $cells]} {
     return {}
   }
-  get_pins -quiet -of_objects $cells -filter "name == $pin"
+  get_pins -quiet -of_objects $cells -filter $filter
 }
 
 # early and late arrival of the clock's rising edge at a register clock pin
@@ -36,7 +32,7 @@ proc clock_arrival {pin corner} {
 proc path_figures {path corner side} {
   set points [get_property $path points]
   set first [get_property [lindex $points 0] pin]
-  set clock_pin [get_pins -of_objects [get_property $first instance] -filter "name == CLK"]
+  set clock_pin [get_pins -of_objects [get_property $first instance] -filter is_register_clock]
   lassign [clock_arrival $clock_pin $corner] early late
   set launch [expr {$side eq "max" ? $late : $early}]
   set cell [expr {[get_property [lindex $points 0] arrival] - $launch}]
@@ -63,12 +59,36 @@ proc path_figures {path corner side} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
 }
 
-proc worst_path {from to corner side} {
-  set paths [find_timing_paths -from $from -to $to -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    error "no $side path at $corner"
+# Both corners share one session, so each path shows the voltage and temperature of the Liberty
+# that timed its end check, and the extracted wire capacitance of its last net, at its own scene.
+proc scene_figures {path corner side} {
+  set end [get_property $path endpoint]
+  set clock_pin [get_pins -of_objects [get_property $end instance] -filter is_register_clock]
+  with_output_to_variable text { report_dcalc -scene $corner -$side -from $clock_pin -to $end }
+  if {![regexp {V = ([0-9.]+) T = ([-0-9.]+)} $text -> volts celsius]} {
+    error "no check arc at [get_full_name $end] at $corner"
   }
-  lindex $paths 0
+  with_output_to_variable text { report_net -scene $corner [get_full_name [get_nets -of_objects $end]] }
+  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire_cap]} {
+    error "no capacitance of the net at [get_full_name $end] at $corner"
+  }
+  if {$wire_cap <= 0} {
+    fail "no extracted wire at [get_full_name $end] at $corner"
+  }
+  list $volts $celsius
+}
+
+proc worst_path {from to corner side} {
+  lindex [find_timing_paths -from $from -to $to -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack] 0
+}
+
+proc report_row {path label class check corner side} {
+  lassign [path_figures $path $corner $side] slack cell wire launch points start end
+  lassign [scene_figures $path $corner $side] volts celsius
+  puts $::report [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%d\t%s\t%s\t%s\t%s" \
+    $label $class $check $corner $slack $cell $wire $launch $points $volts $celsius $start $end]
+  dict lappend ::summary "$label $check" [format "%s %.1f (cell %.0f, wire %.0f)" $class $slack $cell $wire]
+  return $volts
 }
 
 if {[catch {
@@ -82,12 +102,10 @@ if {[catch {
   read_spef $spef
 
   # loops and the weight bus, by register name
-  set depth_clock [register_pins {u_binning.update_word*} CLK]
-  set depth_data [register_pins {u_binning.update_word*} D]
-  set weight_clock [register_pins {u_weight_mem.weight_data*} CLK]
-  set weight_data [register_pins {u_lane_array.g_group*.u_group.group_weight*} D]
-  set acc_clock [register_pins {u_lane_array.g_group*.u_group.g_lane*.u_lane.acc*} CLK]
-  set acc_data [register_pins {u_lane_array.g_group*.u_group.g_lane*.u_lane.acc*} D]
+  set depth_data [register_pins $loop_depth_test "name == D"]
+  set acc_data [register_pins $loop_accumulate "name == D"]
+  set weight_clock [register_pins {u_weight_mem.weight_data*} "name == CLK"]
+  set weight_data [register_pins {u_lane_array.g_group*.u_group.group_weight*} "name == D"]
   foreach {name pins} [list "depth test registers" $depth_data "weight capture registers" $weight_clock \
       "lane group weight registers" $weight_data "accumulators" $acc_data] {
     if {![llength $pins]} {
@@ -95,32 +113,80 @@ if {[catch {
     }
   }
 
-  # The lane with the worst accumulate path stands for the array.
-  set worst_acc [worst_path $acc_clock $acc_data ss max]
-  if {![regexp {^(.*\.u_lane)\.} [get_full_name [get_property $worst_acc endpoint]] -> lane]} {
-    error "accumulate path ends outside a lane"
-  }
-  set lane_clock [register_pins "$lane.acc*" CLK]
-  set lane_data [register_pins "$lane.acc*" D]
-
   set report [open $build/loop_report.txt w]
-  puts $report "path\tcheck\tcorner\tslack_ps\tcell_ps\twire_ps\tlaunch_latency_ps\tpoints\tstart\tend"
-  foreach {label from to} [list depth_test $depth_clock $depth_data accumulate $lane_clock $lane_data weight_bus $weight_clock $weight_data] {
-    foreach {check corner side} {setup ss max hold ff min} {
-      lassign [path_figures [worst_path $from $to $corner $side] $corner $side] slack cell wire launch points start end
-      puts $report [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%d\t%s\t%s" $label $check $corner $slack $cell $wire $launch $points $start $end]
-      lappend summary [format "%s %s %.1f (cell %.0f, wire %.0f)" $label $check $slack $cell $wire]
+  puts $report "path\tclass\tcheck\tcorner\tslack_ps\tcell_ps\twire_ps\tlaunch_latency_ps\tpoints\tvolts\tcelsius\tstart\tend"
+
+  # worst path into each loop from each start class
+  # Every pattern of a class must name registers with a path into the loop, so a misspelt one fails.
+  foreach {label ends} [list depth_test $depth_data accumulate $acc_data] {
+    foreach class {loop control data} {
+      set starts {}
+      foreach pattern [expr {$class eq "loop" ? [set loop_$label] : [set loop_${label}_$class]}] {
+        set pins [register_pins $pattern is_register_clock]
+        if {[llength $pins]} {
+          dict set starts $pattern $pins
+        } else {
+          fail "$label $class: $pattern matches no register"
+        }
+      }
+      foreach {check corner side} {setup ss max hold ff min} {
+        set worst ""
+        dict for {pattern pins} $starts {
+          set path [worst_path $pins $ends $corner $side]
+          if {$path eq ""} {
+            fail "$label $class: no $check path from $pattern at $corner"
+          } elseif {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+          }
+        }
+        if {$worst ne ""} {
+          set volts($check) [report_row $worst $label $class $check $corner $side]
+          set worst_paths($label,$class,$check) $worst
+        }
+      }
+      # the fast corner runs at the higher supply
+      if {[info exists volts(setup)] && [info exists volts(hold)] && $volts(hold) <= $volts(setup)} {
+        fail "$label $class: hold timed at $volts(hold) V, not above setup at $volts(setup) V"
+      }
+      array unset volts
     }
   }
-  puts $report "\nrepresentative lane: $lane"
-  close $report
+
+  # weight bus into the lane groups
+  foreach {check corner side} {setup ss max hold ff min} {
+    set path [worst_path $weight_clock $weight_data $corner $side]
+    if {$path eq ""} {
+      error "no weight bus $check path at $corner"
+    }
+    report_row $path weight_bus data $check $corner $side
+  }
+
+  # lane of the worst accumulate loop
+  if {![info exists worst_paths(accumulate,loop,setup)]} {
+    error "no accumulate loop path"
+  }
+  if {![regexp {^(.*\.u_lane)\.} [get_full_name [get_property $worst_paths(accumulate,loop,setup) endpoint]] -> lane]} {
+    error "accumulate path ends outside a lane"
+  }
+  puts $report "\nworst accumulate lane: $lane"
 } error]} {
   fail $error
 }
 
+if {[info exists report]} {
+  foreach failure $failures {
+    puts $report "FAIL $failure"
+  }
+  close $report
+}
+
 if {[llength $failures]} {
-  puts "loop_report: FAIL [lindex $failures 0]"
+  puts "loop_report: FAIL [join $failures {; }]"
   exit 1
 }
-puts "loop_report: PASS [join $summary {; }] ps"
+set parts {}
+dict for {key entries} $summary {
+  lappend parts "$key: [join $entries {, }]"
+}
+puts "loop_report: PASS [join $parts {; }] ps"
 exit 0

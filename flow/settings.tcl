@@ -39,3 +39,9 @@ set scan_en_fanout 32
 set loop_depth_test {u_binning.update_word*}
 set loop_accumulate {u_lane_array.*u_lane.acc*}
 
+# registers that start paths into each loop, by class
+# The bank read data reaches the depth test only through its capture register, compare_word.
+set loop_depth_test_control {u_binning.forward_recent* u_binning.forward_older*}
+set loop_depth_test_data {u_binning.compare_word* u_binning.settled_word* u_binning.compare_point*}
+set loop_accumulate_control {u_lane_array.*u_group.product_clear*}
+set loop_accumulate_data {u_lane_array.*u_lane.product*}
