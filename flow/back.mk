@@ -11,7 +11,8 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 BACK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: cts route final views eco picture signoff back-checks loop-report clock-report vt-share keepout scan-shift xprop test-back-checks
+.PHONY: cts route final views eco picture signoff back-checks loop-report clock-report vt-share keepout scan-shift xprop \
+  views-check test-views-check test-back-checks
 
 $(eval $(call stage,4_1_cts,flow/cts.tcl,$(PLACED).odb,$(BACK_COMMON)))
 $(eval $(call stage,5_3_fill,flow/route.tcl,$(BUILD)/4_1_cts.odb,$(BACK_COMMON)))
@@ -83,12 +84,20 @@ xprop: $(FINAL).odb
 	python3 checks/xprop.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BUILD)/xprop
 
-back-checks: loop-report clock-report vt-share keepout scan-shift xprop
+# hand-off views read back against the final netlist and its routed timing
+views-check: $(VIEWS)/pfe_ff.lib
+	@$(BACK_ENV) python3 checks/views_check.py --views $(VIEWS) --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
+	  --pnr "$(PNR)" > $(BUILD)/views_check.log 2>&1; status=$$?; \
+	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
+
+back-checks: loop-report clock-report vt-share keepout scan-shift xprop views-check
 
 # every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell in
-# the keep-out, a low Vt limit, an open reset, a database without its parasitics and a missing one
+# the keep-out, a low Vt limit, an open reset, a database without its parasitics, a clock gate
+# bypassed, a loop pattern that matches nothing, a missing database, and doctored views (a dropped
+# LEF pin, shifted or swapped models, a constraint that matches nothing, missing parasitics)
 BAD := $(BUILD)/bad_inputs
-test-back-checks: $(FINAL).odb
+test-back-checks: $(FINAL).odb $(VIEWS)/pfe_ff.lib
 	@mkdir -p $(BAD)
 	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(FINAL).v > $(BAD)/chain_cut.v
 	! python3 checks/scan_shift.py --netlist $(BAD)/chain_cut.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
@@ -103,5 +112,14 @@ test-back-checks: $(FINAL).odb
 	! python3 checks/xprop.py --netlist $(BAD)/reset_open.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BAD)/reset_open
 	! $(BACK_ENV) STAGE_IN=$(PLACED).odb $(PNR) checks/clock_report.tcl 2>&1 | grep '^clock_report: PASS'
+	$(BACK_ENV) STAGE_IN=$(FINAL).odb BAD_OUT=$(BAD)/gate_bypassed.odb $(PNR) tests/bypass_clock_gate.tcl > $(BAD)/gate_bypassed.log 2>&1
+	cp $(FINAL).spef $(BAD)/gate_bypassed.spef
+	$(BACK_ENV) BUILD_DIR=$(BAD) STAGE_IN=$(BAD)/gate_bypassed.odb $(PNR) checks/clock_report.tcl 2>&1 | grep '^clock_report: FAIL.*not in the free-clock list'
 	! $(BACK_ENV) STAGE_IN=$(BAD)/missing.odb $(PNR) checks/loop_report.tcl 2>&1 | grep '^loop_report: PASS'
+	mkdir -p $(BAD)/loop_pattern/flow
+	cp flow/corners.tcl $(BAD)/loop_pattern/flow/
+	sed 's/product_clear/product_clr/' flow/settings.tcl > $(BAD)/loop_pattern/flow/settings.tcl
+	cd $(BAD)/loop_pattern && $(BACK_ENV) BUILD_DIR=. CONSTRAINTS_DIR=$(CURDIR)/constraints STAGE_IN=$(abspath $(FINAL)).odb \
+	  $(PNR) $(CURDIR)/checks/loop_report.tcl 2>&1 | grep '^loop_report: FAIL .*product_clr\* matches no register'
+	$(BACK_ENV) python3 tests/test_views_check.py --views $(VIEWS) --work $(BAD)/views --pnr "$(PNR)"
 	@echo "test-back-checks: PASS every check failed on its bad input"
