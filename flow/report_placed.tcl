@@ -73,6 +73,31 @@ proc loop_report {title pattern} {
 loop_report depth_test $loop_depth_test
 loop_report accumulate $loop_accumulate
 
+# where each unit lies: cells and the 10th, 50th and 90th percentiles of x and y in um
+set block [ord::get_db_block]
+set units_placed {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(u_[^.]+)} $name -> unit]} {
+    continue
+  }
+  regexp {^(u_lane_array\.g_group\[[0-9]+\])} $name -> unit
+  regexp {^(u_requant\.u_unit_[a-z]+)} $name -> unit
+  lassign [$inst getLocation] x y
+  dict lappend units_placed $unit [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+dict for {unit points} $units_placed {
+  set count [llength $points]
+  set spans {}
+  foreach axis {0 1} {
+    set values [lsort -real [lmap point $points { lindex $point $axis }]]
+    foreach share {0.1 0.5 0.9} {
+      lappend spans [format %.1f [lindex $values [expr {int($share * ($count - 1))}]]]
+    }
+  }
+  puts $summary "unit\t$unit\t$count\t[join $spans \t]"
+}
+
 # threshold-voltage share of the standard cells
 set counts {L 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {
