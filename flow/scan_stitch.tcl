@@ -77,8 +77,10 @@ puts "synchronizer first stages: [dict size $first_stages]"
 # chains: clk flops in strips west to east, hclk flops in chains of their own
 set clk_chains [expr {$scan_chains - $scan_chains_hclk}]
 proc location {name} {
-  lassign [[$::block findInst $name] getLocation] x y
-  list $name $x $y
+  set inst [$::block findInst $name]
+  lassign [$inst getLocation] x y
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  list $name $x $y [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
 }
 set flops {clk {} hclk {}}
 dict for {name domain} $domain_of {
@@ -95,13 +97,27 @@ proc chains_by_pin {first last} {
   lmap pin [lsort -integer -index 1 $pins] { lindex $pin 0 }
 }
 
+# Flops behind one clock gate follow each other, and the groups follow their mean height, so that
+# most hops join flops of one gated branch and need no hold delay.
+proc order_half {members direction} {
+  set heights {}
+  foreach member $members {
+    dict lappend heights [lindex $member 3] [lindex $member 2]
+  }
+  set keyed {}
+  foreach member $members {
+    set values [dict get $heights [lindex $member 3]]
+    lappend keyed [list [lindex $member 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $member 2]]
+  }
+  set keyed [lsort $direction -integer -index 2 $keyed]
+  lmap member [lsort $direction -integer -index 1 $keyed] { lindex $member 0 }
+}
+
 # Each strip runs down its west half and back up its east half, so both ends lie near the north pins.
 proc order_strip {members} {
   set members [lsort -integer -index 1 $members]
   set half [expr {[llength $members] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set up [lsort -integer -index 2 [lrange $members $half end]]
-  lmap member [concat $down $up] { lindex $member 0 }
+  concat [order_half [lrange $members 0 [expr {$half - 1}]] -decreasing] [order_half [lrange $members $half end] -increasing]
 }
 
 proc split_strips {members count} {
