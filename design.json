@@ -49,9 +49,9 @@
       "+test=backpressure",
       "+test=weights",
       "+test=enable",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_both +seed=2",
+      "+test=reset_compute +start=fabric_compute +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_fabric +start=compute_fabric +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +seed=2 +start=both +verilator+rand+reset+2 +verilator+seed+209",
       "+test=csr",
       "+test=random +seed=3"
     ]

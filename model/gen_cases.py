@@ -33,6 +33,7 @@ ACTION_FABRIC_DRAIN = 2
 ACTION_CUT_BOTH = 3
 ACTION_DISABLE_PULSE = 4
 ACTION_FIRST_CYCLE = 5
+ACTION_LATENCY = 6
 
 # output backpressure modes
 READY_ALWAYS = 0
@@ -513,7 +514,71 @@ def run_window():
     stream.point(2500, 30, 71, 3050)
     stream.point(2600, 40, 70, 3049, last=True)
     run.segment(stream, config, SET_MAIN, flags=CHECK_COUNTERS)
+
+    # gather latency from the point that closes the pair after, held zero to three cycles
+    latency_rng = random.Random(313)
+    for after_gathered in (False, True):
+        for hold in range(4):
+            stream, closing, chain, pair_first = latency_case(latency_rng, hold, after_gathered)
+            run.segment(stream, config, SET_MAIN, flags=CHECK_COUNTERS, action=ACTION_LATENCY,
+                        arg0=(chain << 16) | closing, arg1=pair_first)
     return run
+
+
+def latency_case(rng, hold, after_gathered):
+    """Pair q is gathered once a point at column 2q + 5 closes pair q + 1.
+
+    Every point lies in its own pixel, so each one writes. After a quiet gap a chain of points at
+    column 2q + 4 (pair q + 2, at or behind the head) puts points of the closing point's bank three
+    cycles ahead of it, which holds it for exactly 'hold' cycles. With after_gathered, pair q - 1
+    holds one pixel and is gathered before the chain, so that pair q is the pair after a gathered
+    tail pair.
+    """
+    stream = Stream()
+    pair_column = (rng.randrange(2, 65530)) & ~1
+    rings = rng.sample(range(128), 128)
+    pick = iter(rings)
+
+    def ring_in_bank(bank):
+        for ring in rings:
+            if ring & 7 == bank and ring not in used:
+                used.add(ring)
+                return ring
+        raise ValueError("no ring left in bank")
+
+    used = set()
+    pair_first = 0
+    if after_gathered:
+        ring = next(pick)
+        used.add(ring)
+        stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), ring, pair_column - 2)
+        pair_first = 1
+    for column in range(pair_column, pair_column + 4):
+        for _ in range(3):
+            ring = next(pick)
+            while ring in used:
+                ring = next(pick)
+            used.add(ring)
+            stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), ring, column)
+
+    # the chain starts from an empty port and pipeline, and for pair q - 1 from an idle output
+    bank = rng.randrange(8)
+    others = [b for b in range(8) if b != bank]
+    rng.shuffle(others)
+    chain_banks = {0: [others[0], others[1], others[2]], 1: [bank, others[0], others[1]],
+                   2: [bank, bank, others[0]], 3: [bank, bank, bank]}[hold]
+    chain = len(stream.items)
+    for index, chain_bank in enumerate(chain_banks):
+        idle = (255 if after_gathered else 32) if index == 0 else 0
+        stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), ring_in_bank(chain_bank),
+                     pair_column + 4, idle=idle)
+    closing = len(stream.items)
+    stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), ring_in_bank(bank),
+                 pair_column + 5)
+
+    # the frame ends on a dropped point once the first beat of pair q is out
+    stream.add(encode_point(0, 0, ring_in_bank(others[3]), pair_column + 5), last=True, idle=255)
+    return stream, closing, chain, pair_first
 
 
 def run_frames():

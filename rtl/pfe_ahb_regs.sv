@@ -69,6 +69,7 @@ module pfe_ahb_regs (
   action_t action;
 
   logic        capture_valid;
+  logic [2:0]  hold_age;
   logic [11:2] capture_addr;
   logic        capture_write;
   logic [2:0]  capture_size;
@@ -223,7 +224,7 @@ module pfe_ahb_regs (
   always_comb begin
     state_next = state;
     if (rst) begin
-      if (bus_transfer || (state == HOLD && capture_valid)) begin
+      if (bus_transfer || (state == HOLD && capture_valid && !hold_age[2])) begin
         state_next = HOLD;
       end
       else begin
@@ -273,6 +274,18 @@ module pfe_ahb_regs (
           state_next = READY;
         end
       endcase
+    end
+  end
+
+  // A transfer is held in reset only from the last four edges of the internal reset, after the port
+  // has risen. A hold that lasts longer is left over from power-up, where state, capture_valid and
+  // hreadyout can start as HOLD, 1 and 0 and hready then never rises to reload the capture.
+  always_ff @(posedge hclk) begin
+    if (rst && state == HOLD && !bus_transfer) begin
+      hold_age <= hold_age[2] ? hold_age : hold_age + 3'd1;
+    end
+    else begin
+      hold_age <= 3'd0;
     end
   end
 

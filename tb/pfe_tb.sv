@@ -15,6 +15,7 @@ module pfe_tb;
   localparam int ACTION_CUT_BOTH = 3;
   localparam int ACTION_DISABLE_PULSE = 4;
   localparam int ACTION_FIRST_CYCLE = 5;
+  localparam int ACTION_LATENCY = 6;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -43,8 +44,13 @@ module pfe_tb;
   localparam real HOLD_NS = 0.05;
   localparam real RESET_MIN_NS = 25.0;
 
+  // cycles from the binning of the point that closes pair q + 1 to the first beat of pair q, when
+  // the first pixel of pair q is the even column of the first ring of its group
+  localparam int CLOSE_TO_BEAT = 88;
+
   // run selection
   string test_name = "workload";
+  string start_order = "";
   int seed = 1;
   real period_ns = 0.909;
   real hclk_phase_ns = 0.0;
@@ -161,6 +167,8 @@ module pfe_tb;
     end
     if ($value$plusargs("max_errors=%d", max_errors)) begin
     end
+    if ($value$plusargs("start=%s", start_order)) begin
+    end
     void'($urandom(seed));
     hclk_phase_ns = 0.311 + 2.17 * ((seed * 0.6180339887) - $floor(seed * 0.6180339887));
   end
@@ -204,6 +212,10 @@ module pfe_tb;
   longint compute_rise_cycle = 0;
   longint fabric_fall_hcycle = 0;
   bit just_reset = 1'b0;
+
+  // a domain that has not yet been reset from the start state drives nothing that can be judged
+  bit compute_known = 1'b1;
+  bit fabric_known = 1'b1;
 
   // AHB-Lite manager
   localparam int QUEUE = 1024;
@@ -330,7 +342,7 @@ module pfe_tb;
           error_first = response;
           result_waits[slot]++;
         end
-      end else if (!ready || response) begin
+      end else if (fabric_known && (!ready || response)) begin
         fail($sformatf("AHB response hreadyout=%0b hresp=%0b with no transfer in its data phase", ready, response));
       end
 
@@ -532,6 +544,8 @@ module pfe_tb;
   int expect_index = 0;
   int expect_end = 0;
   int output_points = 0;
+  int watched_beat = -1;
+  longint watched_beat_cycle = -1;
   longint point_cycles [0:8191];
 
   function automatic int segment_of_beat(input int beat);
@@ -570,7 +584,7 @@ module pfe_tb;
       @(posedge clk);
 
       // stable while stalled
-      if (held && rst_n && cycle - compute_fall_cycle > 8) begin
+      if (held && compute_known && rst_n && cycle - compute_fall_cycle > 8) begin
         if (!m_axis_tvalid) fail("m_axis_tvalid fell without a handshake");
         else if (m_axis_tdata !== held_data || m_axis_tuser !== held_user || m_axis_tlast !== held_last)
           fail("m_axis beat changed while stalled");
@@ -581,7 +595,7 @@ module pfe_tb;
       held_last = m_axis_tlast;
 
       // outputs mean nothing until the first reset has acted
-      if (m_axis_tvalid && m_axis_tready && (rst_n || cycle - compute_fall_cycle >= 5)) begin
+      if (m_axis_tvalid && m_axis_tready && compute_known && (rst_n || cycle - compute_fall_cycle >= 5)) begin
         if (expect_index >= expect_end) begin
           fail($sformatf("unexpected beat tuser %08x", m_axis_tuser));
         end else begin
@@ -591,6 +605,7 @@ module pfe_tb;
             point_cycles[output_points] = cycle;
             output_points++;
           end
+          if (expect_index == watched_beat) watched_beat_cycle = cycle;
           expect_index++;
         end
       end
@@ -633,7 +648,7 @@ module pfe_tb;
         if (s_axis_tready !== 1'b0) fail("s_axis_tready not 0 during compute reset");
         if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not 0 during compute reset");
       end
-      if (rst_n && cycle - compute_rise_cycle < 256) begin
+      if (compute_known && rst_n && cycle - compute_rise_cycle < 256) begin
         if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready rose %0d cycles after compute reset, before the initial clear ended", cycle - compute_rise_cycle));
         if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid during the initial clear");
       end
@@ -653,6 +668,7 @@ module pfe_tb;
   task automatic compute_reset_low();
     rst_n = 1'b0;
     compute_fall_cycle = cycle;
+    compute_known = 1'b1;
   endtask
 
   task automatic compute_reset_high();
@@ -664,6 +680,7 @@ module pfe_tb;
   task automatic fabric_reset_low();
     hresetn = 1'b0;
     fabric_fall_hcycle = hcycle;
+    fabric_known = 1'b1;
     ahb_abort();
     ahb_drive_address();
   endtask
@@ -815,6 +832,50 @@ module pfe_tb;
     end
   endtask
 
+  // gather latency of a closing point
+  // Each point of the chain is binned at the earliest in the cycle after its transfer and after the
+  // point ahead of it left the port, and is held while the point binned three cycles earlier uses
+  // its bank. The head moves when the closing point is binned, so the first beat of the pair follows
+  // that cycle by the same count whatever the hold was. Gather spends three cycles on each ring of a
+  // group and takes the even column first.
+  int hold_count [0:3] = '{0, 0, 0, 0};
+
+  task automatic check_close_latency(input int first, input int chain, input int closing, input int beat,
+                                     input string what);
+    longint binned [0:15];
+    logic [2:0] bank [0:15];
+    longint earliest;
+    longint slot;
+    int hold;
+    int length;
+    int expected;
+    logic [31:0] user;
+    length = closing - chain + 1;
+    if (length < 1 || length > 16 || accept_cycles[first + chain] - accept_cycles[first + chain - 1] < 16) begin
+      fail({what, ": latency case does not start from a quiet port"});
+      return;
+    end
+    hold = 0;
+    for (int index = 0; index < length; index++) begin
+      bank[index] = points_mem[first + chain + index][26:24];
+      earliest = accept_cycles[first + chain + index] + 1;
+      if (index > 0 && binned[index - 1] + 1 > earliest) earliest = binned[index - 1] + 1;
+      slot = earliest;
+      for (int back = 0; back < index; back++)
+        if (binned[back] == slot - 3 && bank[back] == bank[index]) slot++;
+      binned[index] = slot;
+      hold = int'(slot - earliest);
+    end
+    if (hold > 3) fail($sformatf("%s: closing point held %0d cycles", what, hold));
+    else hold_count[hold]++;
+    user = beats_mem[beat][159:128];
+    expected = CLOSE_TO_BEAT + 3 * int'(user[2:0]) + int'(user[7]);
+    if (watched_beat_cycle < 0) fail({what, ": first beat of the gathered pair not seen"});
+    else if (watched_beat_cycle - binned[length - 1] != expected)
+      fail($sformatf("%s: first beat of the pair (ring %0d) %0d cycles after its closing point was binned (held %0d), expected %0d",
+                     what, user[6:0], watched_beat_cycle - binned[length - 1], hold, expected));
+  endtask
+
   // one segment of the case file
   int segment_index = 0;
 
@@ -852,6 +913,8 @@ module pfe_tb;
     just_reset = 1'b0;
     set_ready_mode(field(segment, 13));
     expect_end = beat_first + beat_count;
+    watched_beat = action == ACTION_LATENCY ? beat_first + 4 * field(segment, 10) : -1;
+    watched_beat_cycle = -1;
 
     // points offered ahead of the configuration only where the engine cannot take them early
     if (action == ACTION_FIRST_CYCLE) begin
@@ -907,6 +970,8 @@ module pfe_tb;
     if (flags & DISABLE_AFTER) disable_engine(what);
     if (flags & OVERLAP) return;
     wait_outputs(what);
+    if (action == ACTION_LATENCY)
+      check_close_latency(first, field(segment, 9) >> 16, field(segment, 9) & 16'hFFFF, watched_beat, what);
     if (action == ACTION_FABRIC_DRAIN) wait_idle(what);
     if (flags & CHECK_COUNTERS) check_counters(what);
   endtask
@@ -1165,6 +1230,25 @@ module pfe_tb;
     string what;
     what = "fabric reset";
 
+    // A second fabric reset comes while the write of the first cycle after the first one is held,
+    // so that the held transfer meets a reset that lasts far longer than a hold may. The write is
+    // abandoned, and hreadyout must be 1 again from the fifth cycle of the second reset.
+    @(posedge hclk);
+    #0.4;
+    fabric_reset_low();
+    id = ahb_push(1'b1, MASK, 32'd5);
+    #(RESET_MIN_NS);
+    fabric_reset_high();
+    repeat (2) @(posedge hclk);
+    #0.4;
+    fabric_reset_low();
+    #(RESET_MIN_NS);
+    fabric_reset_high();
+    after_fabric_reset();
+    ahb_wait(id, status, data);
+    if (status != ABORTED) fail($sformatf("write held into a second fabric reset ended with %s", status_name(status)));
+    expect_read(MASK, 32'hF, 32'hF, "MASK after a reset that cut a held write");
+
     // enable written in the first hclk cycle after the reset ends
     @(posedge hclk);
     #0.4;
@@ -1284,6 +1368,89 @@ module pfe_tb;
     $finish;
   end
 
+  // resets from the start state that the simulator gives every flop and memory
+  // Orders: both resets together, the fabric reset and then the compute reset alone, or the compute
+  // reset and then the fabric reset alone. Each pulse lasts the minimum length. Points wait at the
+  // port from the first cycle after the compute reset, and the fabric takes a transfer in its first
+  // cycle after each reset that leaves both domains known.
+  task automatic first_fabric_reads(input string what);
+    int ids [0:2];
+    int status;
+    logic [31:0] data;
+    ids[0] = ahb_push(1'b0, CTRL, 32'd0);
+    ids[1] = ahb_push(1'b0, MASK, 32'd0);
+    ids[2] = ahb_push(1'b0, STATUS, 32'd0);
+    fabric_reset_high();
+    after_fabric_reset();
+    ahb_wait(ids[0], status, data);
+    if (status != OKAY || data[0] !== 1'b0) fail($sformatf("%s: CTRL read in the first cycle gave %s %08x", what, status_name(status), data));
+    ahb_wait(ids[1], status, data);
+    if (status != OKAY || data[3:0] !== 4'hF) fail($sformatf("%s: MASK read in the first cycle gave %s %08x", what, status_name(status), data));
+    ahb_wait(ids[2], status, data);
+    if (status != OKAY) fail($sformatf("%s: STATUS read in the first cycle gave %s", what, status_name(status)));
+  endtask
+
+  task automatic first_compute_cycle(input string what);
+    int id;
+    int status;
+    logic [31:0] data;
+    start_points(field(0, 0), field(0, 1));
+    @(posedge hclk);
+    #0.6;
+    compute_reset_high();
+    after_compute_reset();
+    id = ahb_push(1'b0, ACCEPTED, 32'd0);
+    ahb_wait(id, status, data);
+    if (status == OKAY && data != 0) fail($sformatf("%s: counter read in the first cycle gave %0d", what, data));
+    if (status != OKAY && status != ERROR) fail($sformatf("%s: counter read in the first cycle gave %s", what, status_name(status)));
+  endtask
+
+  task automatic random_start_resets();
+    string what;
+    what = {"random start, ", start_order};
+    compute_fall_cycle = 0;
+    fabric_fall_hcycle = 0;
+
+    // the ports fall before the first clock edge, so that the asynchronous clear of the reset
+    // synchronizers acts at once, as a level held low from power-up does
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #0.0005;
+    if (start_order != "fabric_compute") rst_n = 1'b0;
+    if (start_order != "compute_fabric") hresetn = 1'b0;
+
+    if (start_order == "both") begin
+      #(RESET_MIN_NS);
+      start_points(field(0, 0), field(0, 1));
+      compute_reset_high();
+      after_compute_reset();
+      first_fabric_reads(what);
+    end else if (start_order == "fabric_compute") begin
+      compute_known = 1'b0;
+      #(RESET_MIN_NS);
+      first_fabric_reads(what);
+      #($urandom_range(100, 300));
+      compute_reset_low();
+      #(RESET_MIN_NS);
+      first_compute_cycle(what);
+    end else if (start_order == "compute_fabric") begin
+      fabric_known = 1'b0;
+      #(RESET_MIN_NS);
+      start_points(field(0, 0), field(0, 1));
+      compute_reset_high();
+      after_compute_reset();
+      #($urandom_range(60, 120));
+      @(posedge hclk);
+      #0.4;
+      fabric_reset_low();
+      #(RESET_MIN_NS);
+      first_fabric_reads(what);
+    end else begin
+      fail({"unknown start order ", start_order});
+    end
+    just_reset = 1'b1;
+  endtask
+
   // main sequence
   initial begin : main_sequence
     string folder;
@@ -1307,19 +1474,23 @@ module pfe_tb;
              test_name, seed, period_ns, hclk_phase_ns, segment_total, point_total, beat_total);
 
     // both domains start in reset from whatever state the registers hold
-    compute_fall_cycle = 0;
-    fabric_fall_hcycle = 0;
-    #40;
-    if ($urandom_range(0, 1)) begin
-      compute_reset_high();
-      #($urandom_range(100, 3000) / 1000.0);
-      fabric_reset_high();
+    if (start_order != "") begin
+      random_start_resets();
     end else begin
-      fabric_reset_high();
-      #($urandom_range(100, 3000) / 1000.0);
-      compute_reset_high();
+      compute_fall_cycle = 0;
+      fabric_fall_hcycle = 0;
+      #40;
+      if ($urandom_range(0, 1)) begin
+        compute_reset_high();
+        #($urandom_range(100, 3000) / 1000.0);
+        fabric_reset_high();
+      end else begin
+        fabric_reset_high();
+        #($urandom_range(100, 3000) / 1000.0);
+        compute_reset_high();
+      end
+      just_reset = 1'b0;
     end
-    just_reset = 1'b0;
 
     // each special check runs before the segment that verifies features after it
     for (int segment = 0; segment < segment_total; segment++) begin
@@ -1341,6 +1512,9 @@ module pfe_tb;
     end
     if (test_name == "weights") weights_step(segment_total);
     if (test_name == "depth") report_word_distances();
+    if (test_name == "window")
+      $display("cover closing point held (cycles:cases) 0:%0d 1:%0d 2:%0d 3:%0d", hold_count[0], hold_count[1],
+               hold_count[2], hold_count[3]);
     if (test_name == "workload") begin
       wait_outputs(test_name);
       check_counters(test_name);
