@@ -138,3 +138,54 @@ Second review
      - serious
      - The address-phase capture registers have no reset and follow the bus. A transfer captured while the internal reset is active holds ``hreadyout`` at 0 until the reset ends and is then served.
      - reset_fabric
+
+Review of the signed-off layout
+===============================
+
+The layout signed off in run R7 (commit ad395d7) was reviewed with its RTL, synthesis script, flow, run records and picture.
+Rows C1 to C4 were raised for closure and rows H1 to H3 for the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The requirement of clock gating throughout is not met. Synthesis clock gating was never turned on, so only the bank and weight macro wrappers and the lane groups had gates, 2,592 of 10,403 flops. Register groups that load under an enable, such as the bias and scale table, the output buffer, the gather and window registers, the engine's host data and the AHB staging and CSR registers, ran on the free clock with a feedback multiplexer.
+     - serious
+     - Synthesis infers a gate for every group of four bits or more that loads under an enable, and the scan swap stage moves each gate's test enable to ``scan_en``. The reset bounds in the constraints name the capturing clock, because a bound from the port alone kept synthesis from gating any register with a synchronous reset. The AHB subordinate gates its SHIFT, MASK and read data registers in the RTL. The registers left on the free clock are named with their reasons in the specification's Clock gating section, and the clock report holds the netlist to that list.
+     - clock report, scan shift, four-state check, equivalence and crossings (R10)
+   * - C2
+     - The floorplan script derives die and core from the synthesized area on every run, so any later change to the RTL or synthesis would move the outline, the pins and the LEF that the specification fixes at freeze.
+     - serious
+     - The flow settings hold the frozen die and core. The floorplan script prints the starting utilization that they give and stops when the cells no longer fit at the placement density, and the floorplan check fails on any other die. The limits carry a goal on the die area.
+     - floorplan check and its doctored DEF with a wider die, goal ``die_area_um2`` (R10)
+   * - C3
+     - The loop report gives only the path from a loop register to itself. The accumulate's clear (one register per lane group driving 192 select pins) and the addend, and the depth test's compare and data registers, enter the same registers and are not reported.
+     - lesser
+     - The loop report gives the worst setup path at SS and hold path at FF into each loop from the loop register, its control registers and its data registers, with cell and wire delay apart.
+     - loop report (R10)
+   * - C4
+     - The Floorplan section stacks the lane groups east of the weight macro on its ``rd_out`` span and puts requantization along the east edge, while the placer put them elsewhere.
+     - lesser
+     - The section now describes the layout as built, with the median place of each unit and the figures that let the placer decide.
+     - placed summary (R10)
+   * - H1
+     - Nothing reads the hand-off views back. A port missing from the LEF or a timing model, an arc at the wrong corner, a clock-to-output that counts the port driver, or an SDC line that matches nothing on the final netlist would reach the SoC unseen.
+     - serious
+     - A views check, run by ``make signoff`` after the views are written, finds every port in the LEF, both timing models and both mode SDC files with the same direction and width and on its edge. It reads each mode's SDC on the final netlist with its parasitics at SS and FF and fails on any reader message or unconstrained endpoint, and it compares each model with the flat routed timing port by port within 3 ps.
+     - views check and its seven doctored views (R10)
+   * - H2
+     - The mutant of the point input that moves the head when a held point's hold begins survives, because no test measures when a gather starts. Three more survivors were argued equivalent by reasoning only.
+     - lesser
+     - The specification states the gather latency as a cycle rule (section Gather latency), and the window run checks the first beat of eight directed pairs against it, with the closing point held for zero to three cycles. The mutant is caught. Proofs of the other three were attempted and did not finish, so they stay listed as argued.
+     - window
+   * - H3
+     - No reset run starts from random flop values, so the flops without reset, such as the AHB address-phase capture, hold whatever the simulation gave them. From such a start the AHB subordinate can power up as if it held a transfer with ``hreadyout`` at 0, stay so through the whole fabric reset, and then serve a transfer that no manager issued.
+     - serious
+     - The three reset runs start with every flop and memory word random (seeds 11, 12 and 209), with traffic and an AHB access in the first cycle after each reset ends. The subordinate drops a hold that has lasted four cycles of the internal reset, since a real hold never lasts longer.
+     - reset_compute, reset_fabric, reset_both

@@ -219,6 +219,7 @@ No port accepts a transfer while the logic behind it is in reset.
 While the compute domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and a weight or counter access gets ERROR.
 A point accepted between the fall of ``rst_n`` and the internal reset is lost, and a point whose beats are partly sent is cut short without ``m_axis_tlast``.
 While the fabric domain is in reset, ``hreadyout`` is 1 and the subordinate takes no transfer, with the one exception described under `First cycle after a reset`_.
+After power-up the subordinate can start as if it held a transfer. It drops that state within four cycles of the internal reset, and ``hreadyout`` is 1 from then on.
 The control and status registers stay accessible while only the compute domain is in reset.
 
 .. list-table:: One reset alone, as seen at the ports

@@ -162,9 +162,55 @@ Modes
 Clock gating
 ------------
 
-Each clock gate is an ``ICGx2_ASAP7_75t_L`` behind ``pfe_clock_gate`` (pins CLK, ENA, SE, GCLK) with SE driven by ``scan_en``, so shift reaches all flops.
-Each bank wrapper gates its macro's clock with the access enable, and the weight memory wrapper does the same, because the SRAM Liberty charges clock energy on each clock edge.
-Synthesis infers further gates on enabled register groups, and gates are placed on the lane array's clock.
+Every register group that holds its value under an enable runs on a gated clock.
+Each gate is an integrated clock gate of the kit (pins CLK, ENA, SE, GCLK), ``ICGx2_ASAP7_75t_L`` as written and resized by layout, and its test enable SE is driven by ``scan_en``, so every flop shifts in the scan modes.
+Where a register has a synchronous reset, the reset is part of its gate enable, so the reset reaches it through the gate.
+
+The RTL instantiates the gates that carry a design decision, through ``pfe_clock_gate``.
+Each bank wrapper gates its macro's clock with the access enable, and the weight memory wrapper gates the macro and its 256 capture flops, because the SRAM Liberty charges clock energy on each clock edge.
+Each lane group gates its pipeline and holding registers.
+The AHB subordinate gates the SHIFT and MASK registers and the read data register, which synthesis left on the free clock.
+Synthesis infers a gate for every other group of four bits or more that loads under an enable, one gate for each enable and drive.
+
+The final netlist has 475 clock gates.
+Nine of them gate the SRAM macros, and 8,796 of the 10,406 flops sit behind the other 466 (run R10).
+The registers listed below stay on the free clock.
+The clock report holds the final netlist to this list by register name, and fails on any other flop that is not behind a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Class
+     - Groups
+     - Flops
+     - Reason
+   * - loads every cycle
+     - 132
+     - 1,274
+     - pipeline stages of binning, gather, the MAC issue path and requantization, registered bus responses and the AHB hold count, which have no hold arm
+   * - per-bit flags
+     - 1
+     - 256
+     - the window's dirty flags, each set alone and cleared by row, so a gate would serve a single bit
+   * - under four bits
+     - 29
+     - 36
+     - flags, pointers and short counters, where a gate costs as much area as the multiplexers that it saves
+   * - state machines
+     - 4
+     - 15
+     - state registers and the bank clear mask, which load in most states
+   * - synchronizers and crossings
+     - 21
+     - 21
+     - two-flop synchronizer stages and handshake flags, kept as plain flops for the crossing structure
+   * - reset stages
+     - 4
+     - 8
+     - the stages of the two reset synchronizers
+
+The clock tree builder balances the gated branches with the free clock, and the clock report gives insertion delay and spread for both kinds of branch.
 
 
 Memories
@@ -434,6 +480,28 @@ A present neighbor gives the offsets of `Arithmetic`_ and a valid flag of 1.
 Each gathered pixel becomes one record in the feature FIFO (four entries or more) with the 24 inputs (input k at bits 8k+7:8k), ring, column and center range.
 
 
+Gather latency
+--------------
+
+Cycles below are counted as in `Binning pipeline`_, from the cycle 0 of a point, in which it leaves the port register for its bank read.
+A point reaches cycle 0 no earlier than the cycle after its transfer is accepted and the cycle after the point ahead of it left the port.
+It is held at the port in every cycle in which the point that reached cycle 0 three cycles earlier uses the same bank, whether or not that point writes its word, so a bank conflict holds a point for one to three cycles.
+A point beyond the head moves the head at the end of its own cycle 0, never while it is held.
+A point ahead of the window moves the head at the end of the first cycle in which it is the oldest point at the port.
+
+The point that moves the head to column 2q + 5 or beyond closes pair q + 1, and the gather of pair q then starts in its cycle 3, when these conditions hold in its cycle 0:
+
+- pair q is the tail pair, or the pair after a tail pair that has been gathered, and holds at least one pixel;
+- no gather or clear is in progress, and the tail does not move in cycles 0 to 2;
+- no point for pair q or q + 1 reached cycle 0 in cycles -3 to -1.
+
+Otherwise the gather starts later, never earlier.
+Gather takes three cycles for each ring of a group of eight rings, starting with the first group that holds a pixel, and the even column of a ring before the odd one.
+The record of the first pixel of pair q, at ring r, is written to the feature FIFO in cycle 9 + 3 (r mod 8) + o, where o is 1 if that pixel lies in column 2q + 1 and column 2q of its ring holds no pixel, and 0 otherwise.
+If the feature FIFO, the lane array and the output buffer are empty and ``m_axis_tready`` is 1, the lane array takes that record in the next cycle, and the first beat of the point is presented on the feature port in cycle 88 + 3 (r mod 8) + o, 78 cycles after the take.
+A hold of the closing point by a bank conflict therefore delays the gather of pair q and its first beat by exactly the length of the hold.
+
+
 Lane array and requantization
 =============================
 
@@ -665,9 +733,53 @@ Data flows from west to east.
 The eight banks form two rows of four along the south and north edges of the west half, each pair mirrored about its channel.
 The binning and window logic sit in the band between the rows, next to the point input pins, and gather sits at the east end of that band.
 The weight macro stands in the middle of the die, mirrored (MY) so that its pins face east, with 3.6 um of the band left above and below it.
-The capture flops sit at its ``rd_out`` span, and the four lane groups are stacked east of it, centered on that span.
-Requantization and the output buffer lie along the east edge, next to the feature output pins.
+Its capture flops sit at its ``rd_out`` span, 56 um above the south edge.
+
+The macros and pins are fixed, and the standard cells are placed without regions or fences.
+The placer puts the four lane groups east of the weight macro, spread across its ``rd_out`` span from 26 to 74 um above the south edge.
+Requantization lies north-east of the lane groups, between 95 and 107 um, and the output buffer lies along the east edge next to the feature output pins.
 The AHB registers, the weight staging register and the engine lie near the north edge above the weight macro, next to the AHB pins.
+The table gives the median place of each unit's cells after placement (run R10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - x (um)
+     - y (um)
+   * - lane group 2
+     - 2,727
+     - 121
+     - 26
+   * - lane group 3
+     - 2,761
+     - 145
+     - 30
+   * - lane group 1
+     - 2,586
+     - 163
+     - 47
+   * - lane group 0
+     - 2,607
+     - 158
+     - 74
+   * - requantization, low and high channels
+     - 3,734 and 3,739
+     - 146 and 143
+     - 95 and 107
+   * - feature output
+     - 3,196
+     - 183
+     - 64
+   * - gather
+     - 5,034
+     - 53
+     - 72
+
+Guidance was left out because the loops and the weight bus meet without it and global routing ends without overflow.
+In the routed layout the worst setup path into the accumulators, from the clear register of a lane group, keeps 76.8 ps at SS, the accumulate loop itself 80.6 ps and the weight bus 669.6 ps (run R10).
 
 Signals route on M1 to M7.
 The power grid uses the M1 and M2 rails and straps on M8 and M9, with vias stacked through the signal layers.

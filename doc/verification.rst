@@ -27,7 +27,7 @@ Runs
    * - depth
      - Same-word points at distances of one to seven cycles, nearer, farther and tied second returns, the other half and other banks, a range-0 second return, four returns of one pixel in consecutive cycles, and a dense stream while gather and clear run.
    * - window
-     - Window base at an odd column after reset, gaps of 31, 32, 33, 100 and 40,000 columns, wrap from 65535 to 0, points one to three columns late at every close, frame ends carried by range-0, masked and late points, an empty pair before a stalled gather, a jump that puts the next point just inside the late limit, and an empty tail pair followed at once by a frame end.
+     - Window base at an odd column after reset, gaps of 31, 32, 33, 100 and 40,000 columns, wrap from 65535 to 0, points one to three columns late at every close, frame ends carried by range-0, masked and late points, an empty pair before a stalled gather, a jump that puts the next point just inside the late limit, and an empty tail pair followed at once by a frame end. Eight closing points held zero to three cycles by a bank conflict, for a tail pair and for the pair after a gathered tail pair, with the gather latency checked (see `Gather latency`_).
    * - frames
      - A lone point followed by idle, a restart at column 0 after a frame end, the same pixels in successive frames, one-point frames, and extreme weights and shifts.
    * - backpressure
@@ -37,11 +37,11 @@ Runs
    * - enable
      - Disable after a lone point and in mid-frame, then a reload of weights and shifts, and a disable followed at once by an enable.
    * - reset_compute
-     - The initial clear with a point offered from the moment ``rst_n`` rises, resets after 10, 45 and 90 points, resets during a commit, a read-back and a counter read, and accesses while the compute domain is held in reset.
+     - A random start, a fabric reset alone and then a compute reset alone at 25 ns (see `Random start`_). The initial clear with a point offered from the moment ``rst_n`` rises, resets after 10, 45 and 90 points, resets during a commit, a read-back and a counter read, and accesses while the compute domain is held in reset.
    * - reset_fabric
-     - A fabric reset during a drain, which keeps the shifts and mask copied at enable, resets during a commit, a read-back and a counter read, and a write to CTRL in the first ``hclk`` cycle after ``hresetn`` rises.
+     - A random start, a compute reset alone and then a fabric reset alone at 25 ns. A fabric reset during a drain, which keeps the shifts and mask copied at enable, resets during a commit, a read-back and a counter read, a write held from the first ``hclk`` cycle after ``hresetn`` rises into a second fabric reset, and a write to CTRL in the first ``hclk`` cycle after ``hresetn`` rises.
    * - reset_both
-     - Both resets at the minimum length of 25 ns in mid-traffic, and each reset alone and both together started at 24 offsets across a commit, a read-back and a counter read.
+     - A random start and both resets together at 25 ns. Both resets at the minimum length of 25 ns in mid-traffic, and each reset alone and both together started at 24 offsets across a commit, a read-back and a counter read.
    * - csr
      - Reset values, field masks, reserved space, ERROR responses, ``hsel`` low, and the return mask with the counters.
    * - random
@@ -60,10 +60,62 @@ A read that meets a compute reset ends with ERROR or with the right data.
 A point whose late or ahead class would depend on where the tail stands is not generated, because the tail can lag the first open pair by up to 15 pairs.
 
 
+Gather latency
+==============
+
+The specification fixes when the head moves and how long a gather and its first beat follow the point that closes the next pair (*Dapitan-PFE Specification*, section Gather latency).
+The window run checks it cycle by cycle in eight cases, each a fresh frame whose pair q holds pixels and whose pair q + 1 is open.
+After a quiet gap, a chain of points at column 2q + 4 puts zero to three points of the closing point's bank three cycles ahead of it, and the closing point at column 2q + 5 then closes pair q + 1.
+Every point of a case has its own pixel, so every one writes.
+
+The testbench takes each transfer's acceptance cycle and applies the rules of the specification: a point reaches cycle 0 no earlier than the cycle after its transfer and the cycle after the point ahead of it, and it waits while the point that reached cycle 0 three cycles earlier uses its bank.
+It then expects the first beat of pair q in cycle 88 + 3 (r mod 8) + o of the closing point, with r and o taken from the expected stream of the model.
+A head that moved while the closing point was held brings the beat one to three cycles early, which fails the run.
+The run prints how many closing points were held for each length (two of each).
+
+
+Random start
+============
+
+The three reset runs start with a random value in every flop of the design and every word of the SRAM models.
+The simulator's runtime options ``+verilator+rand+reset+2 +verilator+seed+N`` in a run's plusargs do this, because the bench is built with random initial values allowed and the plusargs come after those that sign-off adds.
+Registers printed at time 0 in a probe build with the bench's own build command differed between two seeds, for example the AHB transfer state, the address-phase capture, the window state and head, a bank word and a weight word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Run
+     - Seed
+     - Order
+   * - reset_compute
+     - 11
+     - ``hresetn`` low for 25 ns from time 0, then ``rst_n`` alone for 25 ns 100 to 300 ns later
+   * - reset_fabric
+     - 12
+     - ``rst_n`` low for 25 ns from time 0, then ``hresetn`` alone for 25 ns 60 to 120 ns later
+   * - reset_both
+     - 209
+     - both low for 25 ns from time 0
+
+The ports fall 0.5 ps after time 0, before the first clock edge.
+The simulator applies an asynchronous clear only on an edge of the port, so a port held low from time 0 would leave the first stages of the reset synchronizers at their random values until the first clock edge and could release the internal reset for a cycle, which a clear held low from power-up does not do.
+Points wait at the port from the first ``clk`` cycle after the last compute reset, a counter read or CTRL, MASK and STATUS reads go out in the first ``hclk`` cycle after each reset that leaves both domains known, and the first segment then loads weights and runs against the model.
+Until a domain's reset has first fallen, the checks of its ports are off, because the specification says nothing of a domain that has not been reset.
+
+Seed 209 failed on the RTL of commit 63913fe and earlier, and is kept in.
+It powered the AHB subordinate up holding a transfer with ``hreadyout`` at 0, and ``hready`` is ``hreadyout`` in the testbench, so the address-phase capture never reloaded.
+``hreadyout`` then stayed 0 through the whole fabric reset, and after the reset the block answered a transfer that no manager issued.
+In a sweep of 400 seeds of this run on that RTL, 3 failed so (209, 291 and 312), all with that start.
+The subordinate now drops a hold that has lasted four cycles of the internal reset (*Dapitan-PFE Design Review*, row H3), and seeds 35, 84, 148 and 209, which give that start on the fixed RTL, pass.
+Because a random start reaches the case only by chance, the reset_fabric run also holds a write of the first cycle after a fabric reset into a second fabric reset, which keeps the subordinate holding with ``hreadyout`` at 0 for as long as the reset lasts unless the hold is dropped.
+A change of the RTL or of the testbench can move the start that a seed gives, so the seed is checked again after each change.
+
+
 Results
 =======
 
-All figures are from the sign-off run of the RTL and testbench on commit e4f78aa (groups lock, design, bench, coverage and mutants).
+All figures are from the sign-off of run R10 on commit e5c3c37 (groups design, bench, coverage and mutants).
 
 .. list-table::
    :header-rows: 1
@@ -78,33 +130,104 @@ All figures are from the sign-off run of the RTL and testbench on commit e4f78aa
    * - sustained rate, workload run
      - 48.00 cycles a point over 3,346 points
      - 48
-   * - line and branch coverage
-     - passes
+   * - line coverage
+     - 99.8% (991 of 993)
+     - 90%
+   * - branch coverage
+     - 98.7% (443 of 449)
      - 90%
    * - mutants caught, drawn over all modules
      - 29 of 30
      - 26 of 30
    * - mutants caught, drawn in control logic
-     - 17 of 20
+     - 18 of 20
      - 14 of 20
 
-The twelve runs take 13.4 s together in the simulator that sign-off uses.
-
+The twelve runs take 18.5 s together in the simulator that sign-off uses.
+The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
+The six branches left uncovered are that arm, the remote-error arm of the two crossing completions, the scan bypass of the reset synchronizer (``test_mode`` is 0 in every run) and two else arms of the window's clear state.
 
 Mutants that survive
 ====================
 
-Four mutants of the draw survive.
-Three of them were examined by reasoning through the RTL, not by a proof, and change no port behaviour under any input that keeps the specification's rules.
+Three mutants of the draw survive in run R10, 13 of the draw over all modules and 95 and 101 of the draw in control logic (numbers as in the sign-off report).
+Two others need the newest cases.
+Mutant 109 in ``pfe_point_in`` (the in-window term of the head move stuck so that a held point counts as ahead), which survived earlier draws, is caught by the window run, whose gather latency check sees its first beats one to three cycles early.
+Mutant 92 in ``pfe_ahb_regs`` (the transfer term of the power-up hold count inverted) is caught by the reset_fabric run, whose write held into a second fabric reset keeps ``hreadyout`` at 0 unless the hold is dropped.
 
-- ``pfe_cdc_req``, the release flag loses its reset. Within a fabric reset of 25 ns or more the flag clears through the handshake before the internal reset ends. A shorter pulse only adds one wait state to the next crossing access.
-- ``pfe_window``, one bit of the slot select of the pending-write test of the pair after the tail. The gather reads that pair no earlier than five cycles after it starts, and any write in flight lands within two.
-- ``pfe_window``, the idle match of the gather target inverted. The value it loads early cannot change during a gather, so it is correct when it is read.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
 
-The fourth, in ``pfe_point_in`` (the in-window term of the head move), is not equivalent and is listed as open.
-A point held for one to three cycles by a bank conflict then moves the head when its hold begins instead of when it is binned.
-Output content, order and counters do not change, but a gather, and with an idle output the first beat of a pair, can come one to three cycles earlier.
-Only a cycle-exact latency check would show it, and the specification sets no latency bound.
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - 13
+     - ``pfe_cdc_req`` line 38, the release flag loses its reset and follows its other logic while the fabric domain is in reset
+     - Within a fabric reset of 25 ns or more the flag clears through the handshake before the internal reset ends. A shorter pulse only adds one wait state to the next crossing access.
+   * - 95
+     - ``pfe_window`` line 109, bit 1 of the slot select of ``after_pending`` (the pair after the one to gather) stuck at 0
+     - The gather reads that pair no earlier than five cycles after it starts, and any write in flight lands within two.
+   * - 101
+     - ``pfe_window`` line 257, the IDLE match inverted in the logic of ``gather_target``, which then loads in every other state
+     - The value loaded in the first gather cycle equals the one loaded on leaving IDLE, it cannot change during a gather, and ``gather_done`` never comes in the first gather cycle.
+
+None of the three is proved equivalent, so all three stay listed as argued.
+The survivors are listed as edits of the RTL in ``checks/proofs/mutants_argued.txt``, and ``checks/proofs/mutate.py`` applies one of them to a copy of ``rtl/``.
+The edits were written from the sign-off report's description of each change and read against its mutated netlist, not compared with it formally.
+
+Each survivor was given to the equivalence checker as the whole block, original against mutant, both synthesized by the project's synthesis script, with both resets held low for 12 cycles of each clock, ``scan_en`` and ``test_mode`` at 0 and the two clocks free (``tools/README.rst`` gives the command).
+Every attempt ended without an answer (exit code 2), with no trace found in which the outputs part.
+The checker's search for a relation between the two netlists stops after about 1,100 s whatever the budget, so the 3,000 s runs were no stronger than the 1,200 s ones.
+The set-up was seen to work on controls: the original against itself is proved in 3 s, and mutant 93 of the draw, which the testbench catches, is found to differ at ``hreadyout`` in 15 s.
+Mutant 97, which the testbench also catches and which inverts an IDLE match in ``pfe_window`` much like 101, ended without an answer too, so an open result says nothing about a mutant in the window, whose effects follow hundreds of cycles after reset.
+For 13 an answer of equivalence cannot be expected, because the checker leaves the resets free after the start and the mutant does differ after a fabric reset shorter than 25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Budget, wall time
+     - Result
+   * - 13
+     - 1,200 s, 991 s
+     - no answer
+   * - 95
+     - 1,200 s, 1,085 s, then 3,000 s, 1,114 s
+     - no answer
+   * - 101
+     - 1,200 s, 985 s, then 3,000 s, 1,074 s
+     - no answer
+
+For 13 the step of the argument that needs the reset length is checked by a bounded property (``checks/proofs/cdc_release.sby`` and ``cdc_release.sv``) on the two reset synchronizers and the two halves of the handshake.
+Every flop starts free, one step is a tenth of a ``clk`` period, ``hclk`` takes 27 or 28 steps a cycle at any phase, and the request, completion, enable and ``rst_n`` are free.
+The property says that when the fabric's internal reset ends after an ``hresetn`` pulse of at least 25 ns (275 steps), the release flag is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Task
+     - Run
+     - Result on mutant 13
+   * - pulse_25ns
+     - the property over 480 steps, pulses of 25 ns or more
+     - holds (291 s)
+   * - pulse_2p7ns
+     - the same with pulses of 2.7 ns (29 steps) allowed
+     - fails at step 111, the flag set by a completion during the reset and still 1 when it ends
+   * - reach_25ns
+     - a cover of the end of a fabric reset after a 25 ns pulse
+     - reached at step 357, so the first task is not vacuous
+
+On the original RTL both pulse tasks hold.
+The property is bounded, its synchronizers sample exact values, and pulse lengths are rounded down to whole steps.
+That the flag's value during reset reaches no output is still reasoning.
+The tasks run from the project's root with ``MUTANT_RTL`` naming the mutated copy, for example::
+
+    python3 checks/proofs/mutate.py --number 13 --out /var/cache/proofs/mutant13
+    MUTANT_RTL=/var/cache/proofs/mutant13/rtl sby -f --prefix /var/cache/proofs/run checks/proofs/cdc_release.sby pulse_25ns
 
 
 Checks of the layout
@@ -130,14 +253,17 @@ Each one was seen to fail on a bad input.
      - no control output is unknown after both resets in a four-state netlist simulation
      - a netlist with ``rst_n`` left open
    * - ``checks/loop_report.tcl``
-     - setup at SS and hold at FF of the two one-cycle loops, with cell and wire delay apart
-     - a missing database
+     - setup at SS and hold at FF into the two one-cycle loops and the weight bus, from each start class (the loop register, its clear or control, its data), with cell and wire delay apart
+     - a missing database, and a start pattern that matches no register
    * - ``checks/clock_report.tcl``
-     - skew and insertion delay of each clock
-     - the placed database, which has no clock tree
+     - skew and insertion delay of each clock, for gated and free branches apart, and the flops behind a clock gate by unit, with every free flop named in ``checks/free_clock_registers.txt``
+     - the placed database, which has no clock tree, and the final database with one clock gate bypassed (``tests/bypass_clock_gate.tcl``)
    * - ``checks/vt_share.py``
      - SLVT share of cells against 28%
      - a limit of 1%
    * - ``checks/keepout.py``
      - no cell, pin or signal wire on M1 to M7 inside the southwest keep-out
      - a cell moved into the keep-out
+   * - ``checks/views_check.py``
+     - every port alike in the LEF, both timing models and both SDC files, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing (*Dapitan-PFE Integration Notes*, section Checks of the views)
+     - seven doctored copies of the views (``tests/test_views_check.py``)
