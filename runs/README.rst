@@ -80,3 +80,30 @@ in the file named in its first column.
      - 0
      - 0
      - 7,597 um2 cells, 55.4%
+   * - ``r08_gated_trial``
+     - working tree after c30d9bf
+     - GDS, whole sign-off
+     - +41.0 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 7,147 um2 cells
+   * - ``r09_record``
+     - working tree, RTL and flow as in 50c2a5f
+     - sign-off, recorded
+     - +79.0 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 6,855 um2 cells
+   * - ``r10_release``
+     - e5c3c37
+     - clean rebuild, SIGNOFF PASS, release
+     - +79.0 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 6,855 um2 cells
