@@ -522,20 +522,31 @@ def run_window():
             stream, closing, chain, pair_first = latency_case(latency_rng, hold, after_gathered)
             run.segment(stream, config, SET_MAIN, flags=CHECK_COUNTERS, action=ACTION_LATENCY,
                         arg0=(chain << 16) | closing, arg1=pair_first)
+
+    # a point for pair q + 1 one to three cycles ahead of the closing point delays the gather
+    pending_rng = random.Random(317)
+    for ahead in (1, 2, 3):
+        stream, closing, chain, pair_first = latency_case(pending_rng, 0, True, pending_ahead=ahead)
+        run.segment(stream, config, SET_MAIN, flags=CHECK_COUNTERS, action=ACTION_LATENCY,
+                    arg0=(chain << 16) | closing, arg1=(1 << 16) | pair_first)
     return run
 
 
-def latency_case(rng, hold, after_gathered):
+def latency_case(rng, hold, after_gathered, pending_ahead=0):
     """Pair q is gathered once a point at column 2q + 5 closes pair q + 1.
 
     Every point lies in its own pixel, so each one writes. After a quiet gap a chain of points at
     column 2q + 4 (pair q + 2, at or behind the head) puts points of the closing point's bank three
     cycles ahead of it, which holds it for exactly 'hold' cycles. With after_gathered, pair q - 1
     holds one pixel and is gathered before the chain, so that pair q is the pair after a gathered
-    tail pair.
+    tail pair. With pending_ahead, the chain point that reaches cycle 0 that many cycles ahead of the
+    closing point lies in a fresh pixel of pair q + 1 instead, and column 2q + 2 has bit 2 set, so
+    that the slot of pair q + 1 has bit 1 set.
     """
     stream = Stream()
     pair_column = (rng.randrange(2, 65530)) & ~1
+    while pending_ahead and not (pair_column + 2) & 4:
+        pair_column = (rng.randrange(2, 65530)) & ~1
     rings = rng.sample(range(128), 128)
     pick = iter(rings)
 
@@ -570,8 +581,11 @@ def latency_case(rng, hold, after_gathered):
     chain = len(stream.items)
     for index, chain_bank in enumerate(chain_banks):
         idle = (255 if after_gathered else 32) if index == 0 else 0
+        column = pair_column + 4
+        if pending_ahead and index == len(chain_banks) - pending_ahead:
+            column = pair_column + 2 + rng.randrange(2)
         stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), ring_in_bank(chain_bank),
-                     pair_column + 4, idle=idle)
+                     column, idle=idle)
     closing = len(stream.items)
     stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), ring_in_bank(bank),
                  pair_column + 5)

@@ -839,9 +839,10 @@ module pfe_tb;
   // that cycle by the same count whatever the hold was. Gather spends three cycles on each ring of a
   // group and takes the even column first.
   int hold_count [0:3] = '{0, 0, 0, 0};
+  int pending_count = 0;
 
   task automatic check_close_latency(input int first, input int chain, input int closing, input int beat,
-                                     input string what);
+                                     input logic later, input string what);
     longint binned [0:15];
     logic [2:0] bank [0:15];
     longint earliest;
@@ -870,7 +871,14 @@ module pfe_tb;
     else hold_count[hold]++;
     user = beats_mem[beat][159:128];
     expected = CLOSE_TO_BEAT + 3 * int'(user[2:0]) + int'(user[7]);
+    // A point for the pair after, binned in the three cycles ahead of the closing point, delays the gather.
     if (watched_beat_cycle < 0) fail({what, ": first beat of the gathered pair not seen"});
+    else if (later) begin
+      pending_count++;
+      if (watched_beat_cycle - binned[length - 1] <= expected)
+        fail($sformatf("%s: first beat of the pair (ring %0d) %0d cycles after its closing point was binned, expected later than %0d",
+                       what, user[6:0], watched_beat_cycle - binned[length - 1], expected));
+    end
     else if (watched_beat_cycle - binned[length - 1] != expected)
       fail($sformatf("%s: first beat of the pair (ring %0d) %0d cycles after its closing point was binned (held %0d), expected %0d",
                      what, user[6:0], watched_beat_cycle - binned[length - 1], hold, expected));
@@ -913,7 +921,7 @@ module pfe_tb;
     just_reset = 1'b0;
     set_ready_mode(field(segment, 13));
     expect_end = beat_first + beat_count;
-    watched_beat = action == ACTION_LATENCY ? beat_first + 4 * field(segment, 10) : -1;
+    watched_beat = action == ACTION_LATENCY ? beat_first + 4 * (field(segment, 10) & 16'hFFFF) : -1;
     watched_beat_cycle = -1;
 
     // points offered ahead of the configuration only where the engine cannot take them early
@@ -971,7 +979,8 @@ module pfe_tb;
     if (flags & OVERLAP) return;
     wait_outputs(what);
     if (action == ACTION_LATENCY)
-      check_close_latency(first, field(segment, 9) >> 16, field(segment, 9) & 16'hFFFF, watched_beat, what);
+      check_close_latency(first, field(segment, 9) >> 16, field(segment, 9) & 16'hFFFF, watched_beat,
+                          field(segment, 10) >> 16 != 0, what);
     if (action == ACTION_FABRIC_DRAIN) wait_idle(what);
     if (flags & CHECK_COUNTERS) check_counters(what);
   endtask
@@ -1512,9 +1521,11 @@ module pfe_tb;
     end
     if (test_name == "weights") weights_step(segment_total);
     if (test_name == "depth") report_word_distances();
-    if (test_name == "window")
+    if (test_name == "window") begin
       $display("cover closing point held (cycles:cases) 0:%0d 1:%0d 2:%0d 3:%0d", hold_count[0], hold_count[1],
                hold_count[2], hold_count[3]);
+      $display("cover pair after pending ahead of the closing point (cases) %0d", pending_count);
+    end
     if (test_name == "workload") begin
       wait_outputs(test_name);
       check_counters(test_name);
