@@ -182,8 +182,8 @@ Rows C1 to C4 were raised for closure and rows H1 to H3 for the hand-off.
    * - H2
      - The mutant of the point input that moves the head when a held point's hold begins survives, because no test measures when a gather starts. Three more survivors were argued equivalent by reasoning only.
      - lesser
-     - The specification states the gather latency as a cycle rule (section Gather latency), and the window run checks the first beat of eight directed pairs against it, with the closing point held for zero to three cycles. The mutant is caught. The equivalence checker gave no answer on the other three, so they stay listed as argued, and a bounded property covers the reset-length step of the argument for one of them.
-     - window; equivalence attempts and the release flag property (*Dapitan-PFE Verification*, section Mutants that survive)
+     - The specification states the gather latency as a cycle rule (section Gather latency), and the window run checks the first beat of eight directed pairs against it, with the closing point held for zero to three cycles. The mutant is caught. Of the other three, a miter of the window module showed that one (95) changes the gather latency, and three latency cases now catch it. Another (101) is proved equivalent at the window's ports under two rules proved on its neighbours. The last (13) stays argued, with a bounded property on the reset-length step of the argument.
+     - window (R11), the window miter and the release flag property (*Dapitan-PFE Verification*, section Mutants that survive)
    * - H3
      - No reset run starts from random flop values, so the flops without reset, such as the AHB address-phase capture, hold whatever the simulation gave them. From such a start the AHB subordinate can power up as if it held a transfer with ``hreadyout`` at 0, stay so through the whole fabric reset, and then serve a transfer that no manager issued.
      - serious

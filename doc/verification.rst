@@ -27,7 +27,7 @@ Runs
    * - depth
      - Same-word points at distances of one to seven cycles, nearer, farther and tied second returns, the other half and other banks, a range-0 second return, four returns of one pixel in consecutive cycles, and a dense stream while gather and clear run.
    * - window
-     - Window base at an odd column after reset, gaps of 31, 32, 33, 100 and 40,000 columns, wrap from 65535 to 0, points one to three columns late at every close, frame ends carried by range-0, masked and late points, an empty pair before a stalled gather, a jump that puts the next point just inside the late limit, and an empty tail pair followed at once by a frame end. Eight closing points held zero to three cycles by a bank conflict, for a tail pair and for the pair after a gathered tail pair, with the gather latency checked (see `Gather latency`_).
+     - Window base at an odd column after reset, gaps of 31, 32, 33, 100 and 40,000 columns, wrap from 65535 to 0, points one to three columns late at every close, frame ends carried by range-0, masked and late points, an empty pair before a stalled gather, a jump that puts the next point just inside the late limit, and an empty tail pair followed at once by a frame end. Eight closing points held zero to three cycles by a bank conflict, for a tail pair and for the pair after a gathered tail pair, and three with a point for the pair after binned one to three cycles ahead, with the gather latency checked (see `Gather latency`_).
    * - frames
      - A lone point followed by idle, a restart at column 0 after a frame end, the same pixels in successive frames, one-point frames, and extreme weights and shifts.
    * - backpressure
@@ -73,6 +73,11 @@ It then expects the first beat of pair q in cycle 88 + 3 (r mod 8) + o of the cl
 A head that moved while the closing point was held brings the beat one to three cycles early, which fails the run.
 The run prints how many closing points were held for each length (two of each).
 
+Three more cases follow, each with pair q after a gathered tail pair and no hold.
+The chain point that reaches cycle 0 one, two or three cycles ahead of the closing point lies in a fresh pixel of pair q + 1 instead of column 2q + 4, and column 2q + 2 has bit 2 set, so that the slot of pair q + 1 has bit 1 set.
+The specification then lets the gather start only later than in cycle 3, so the testbench expects the first beat later than cycle 88 + 3 (r mod 8) + o.
+The cases were added for mutant 95 (`Mutants that survive`_), which starts such a gather in cycle 3, and the run fails on it in all three.
+
 
 Random start
 ============
@@ -115,7 +120,8 @@ A change of the RTL or of the testbench can move the start that a seed gives, so
 Results
 =======
 
-All figures are from the sign-off of run R10 on commit e5c3c37 (groups design, bench, coverage and mutants).
+All figures are from run R11, the sign-off groups lock, design, bench, coverage and mutants on commit c7818d7.
+Run R10 on commit e5c3c37, before the three latency cases for mutant 95, gave the same figures except 18 of 20 mutants caught in control logic and 18.5 s for the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -140,47 +146,48 @@ All figures are from the sign-off of run R10 on commit e5c3c37 (groups design, b
      - 29 of 30
      - 26 of 30
    * - mutants caught, drawn in control logic
-     - 18 of 20
+     - 19 of 20
      - 14 of 20
 
-The twelve runs take 18.5 s together in the simulator that sign-off uses.
+The twelve runs take 26.9 s together in the simulator that sign-off uses.
 The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
 The six branches left uncovered are that arm, the remote-error arm of the two crossing completions, the scan bypass of the reset synchronizer (``test_mode`` is 0 in every run) and two else arms of the window's clear state.
 
 Mutants that survive
 ====================
 
-Three mutants of the draw survive in run R10, 13 of the draw over all modules and 95 and 101 of the draw in control logic (numbers as in the sign-off report).
-Two others need the newest cases.
+Three mutants of the draw survived in run R10, 13 of the draw over all modules and 95 and 101 of the draw in control logic (numbers as in the sign-off report).
+Since then 95 is caught, 101 is proved equivalent at the ports of ``pfe_window``, and 13 stays argued.
+Two others need the newest cases of R10.
 Mutant 109 in ``pfe_point_in`` (the in-window term of the head move stuck so that a held point counts as ahead), which survived earlier draws, is caught by the window run, whose gather latency check sees its first beats one to three cycles early.
 Mutant 92 in ``pfe_ahb_regs`` (the transfer term of the power-up hold count inverted) is caught by the reset_fabric run, whose write held into a second fabric reset keeps ``hreadyout`` at 0 unless the hold is dropped.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 50
+   :widths: 8 36 56
 
    * - Mutant
      - Change
-     - Why no output changes
+     - Result
    * - 13
      - ``pfe_cdc_req`` line 38, the release flag loses its reset and follows its other logic while the fabric domain is in reset
-     - Within a fabric reset of 25 ns or more the flag clears through the handshake before the internal reset ends. A shorter pulse only adds one wait state to the next crossing access.
+     - Argued. Within a fabric reset of 25 ns or more the flag clears through the handshake before the internal reset ends, and a bounded property checks that step. A shorter pulse only adds one wait state to the next crossing access.
    * - 95
      - ``pfe_window`` line 109, bit 1 of the slot select of ``after_pending`` (the pair after the one to gather) stuck at 0
-     - The gather reads that pair no earlier than five cycles after it starts, and any write in flight lands within two.
+     - Not equivalent, caught since run R11. When a point for pair q + 1 is in binning and the slot of that pair has bit 1 set, the mutant starts the gather of pair q up to three cycles early. Features and their order do not change, so only the gather latency check sees it.
    * - 101
      - ``pfe_window`` line 257, the IDLE match inverted in the logic of ``gather_target``, which then loads in every other state
-     - The value loaded in the first gather cycle equals the one loaded on leaving IDLE, it cannot change during a gather, and ``gather_done`` never comes in the first gather cycle.
+     - Proved equivalent at the ports of ``pfe_window`` under two input rules, each proved on the module that drives the input.
 
-None of the three is proved equivalent, so all three stay listed as argued.
 The survivors are listed as edits of the RTL in ``checks/proofs/mutants_argued.txt``, and ``checks/proofs/mutate.py`` applies one of them to a copy of ``rtl/``.
 The edits were written from the sign-off report's description of each change and read against its mutated netlist, not compared with it formally.
 
-Each survivor was given to the equivalence checker as the whole block, original against mutant, both synthesized by the project's synthesis script, with both resets held low for 12 cycles of each clock, ``scan_en`` and ``test_mode`` at 0 and the two clocks free (``tools/README.rst`` gives the command).
+Each survivor of R10 was given to the equivalence checker as the whole block, original against mutant, both synthesized by the project's synthesis script, with both resets held low for 12 cycles of each clock, ``scan_en`` and ``test_mode`` at 0 and the two clocks free (``tools/README.rst`` gives the command).
 Every attempt ended without an answer (exit code 2), with no trace found in which the outputs part.
 The checker's search for a relation between the two netlists stops after about 1,100 s whatever the budget, so the 3,000 s runs were no stronger than the 1,200 s ones.
 The set-up was seen to work on controls: the original against itself is proved in 3 s, and mutant 93 of the draw, which the testbench catches, is found to differ at ``hreadyout`` in 15 s.
 Mutant 97, which the testbench also catches and which inverts an IDLE match in ``pfe_window`` much like 101, ended without an answer too, so an open result says nothing about a mutant in the window, whose effects follow hundreds of cycles after reset.
+Mutant 95, with no answer here, turned out not to be equivalent.
 For 13 an answer of equivalence cannot be expected, because the checker leaves the resets free after the start and the mutant does differ after a fabric reset shorter than 25 ns.
 
 .. list-table::
@@ -229,6 +236,56 @@ The tasks run from the project's root with ``MUTANT_RTL`` naming the mutated cop
     python3 checks/proofs/mutate.py --number 13 --out /var/cache/proofs/mutant13
     MUTANT_RTL=/var/cache/proofs/mutant13/rtl sby -f --prefix /var/cache/proofs/run checks/proofs/cdc_release.sby pulse_25ns
 
+
+For 95 and 101 a miter (``checks/proofs/window_miter.sv`` and ``window_miter.sby``) instantiates the original ``pfe_window`` and the mutated copy, drives both with the same inputs and asserts at every cycle that all their outputs are equal.
+Every flop starts with the same value in both copies, since one chip has one power-up state, and the reset is asserted in the first cycle and free afterwards.
+The mutated copies come from ``checks/proofs/mutate.py``, in a folder that ``MUTANTS`` names, and a library map keeps the two copies apart under one module name.
+With every input free, the miter fails on both mutants, and the traces show what set of inputs each one needs.
+
+- For 101, the gather must report ``gather_done`` in the first cycle of a gather, and a new window base must arrive while the window is valid. Neither can happen, and two rules say so: ``pfe_point_in`` raises ``base_event`` only when neither the window nor a base is pending, and ``pfe_gather`` raises ``gather_done`` only after a ``gather_start`` of an earlier cycle. Each rule is proved as an assertion on its own module with every input free (tasks point_in_rule and gather_rule), and the miter takes them as assumptions. Under them the miter holds with no bound on time.
+- For 95, the chip can reach the case. Driven by the real ``pfe_point_in`` and ``pfe_binning``, the miter fails at step 14 with a point for pair q + 1 still in binning when the tail gather ends. Only the gather's length in that trace, one cycle, is not one that the chip gives, because the gather stays free there. A simulation of the whole block with a point for pair q + 1 one, two or three cycles ahead of the closing point showed the first beat one, two or three cycles early on the mutant, and the three latency cases of the window run were written from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Task
+     - Engine
+     - Wall time
+     - Result
+   * - identity_prove
+     - PDR
+     - 2,329 s
+     - holds, the original against itself, inputs free
+   * - control_bmc
+     - BMC
+     - 10 s
+     - fails at step 1 on the IDLE match at line 298 inverted, which the testbench catches
+   * - m101_rules_prove
+     - PDR
+     - 2,724 s
+     - holds, with the two rules
+   * - m101_rules_induct, m101_hints_pdr
+     - k-induction (k = 2), PDR
+     - 26 s, 34 s
+     - hold, with the two rules and helper assertions that every other register matches, which are proved and not assumed
+   * - point_in_rule, gather_rule
+     - k-induction, PDR
+     - 1 s, 8 s
+     - hold
+   * - m95_front_warm
+     - BMC
+     - 72 s
+     - fails at step 14, with the real point input and binning
+   * - m101_free_warm, m95_free_warm
+     - BMC
+     - 36 s, 17 s
+     - fail at steps 7 and 5, with every input free
+
+The warm tasks start from the state that the initial clear of 257 cycles leaves, written by hand, because bounded runs from reset took 45 to 70 minutes to pass the clear.
+Those runs from reset (m95_free_bmc, m101_free_bmc, m95_rules_bmc, m101_rules_bmc, m95_front_bmc) were stopped or timed out without a trace and count as no answer.
+The lists of registers that start equal and that the helper assertions compare are kept by hand, so a new register in ``pfe_window`` would start unequal and make the miter fail, not pass.
+The proof of 101 covers ``pfe_window`` alone, so it holds for the block only as far as the two rules and the module's ports describe its neighbours.
 
 Checks of the layout
 ====================

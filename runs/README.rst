@@ -107,3 +107,12 @@ in the file named in its first column.
      - 0
      - 0
      - 6,855 um2 cells
+   * - ``r11_gather_delay_cases``
+     - c7818d7
+     - RTL and bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
