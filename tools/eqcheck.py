@@ -55,7 +55,8 @@ def main():
     reference = inputs / "ref.v"
     command = ["gatesyn", "ref", "--top", "pfe", "--remove-port", "scan_out", "-o", str(reference),
                "--findings", str(inputs / "findings.txt")]
-    for library in [cell_libs[0]] + macro_libs:
+    # the LVT libraries hold every cell that the RTL instantiates
+    for library in cell_libs[:5] + macro_libs:
         command += ["--lib", library]
     command += [os.path.realpath(path) for path in args.rtl.split()]
     print(" ".join(command), flush=True)
