@@ -64,6 +64,33 @@ foreach net {VDD VSS} {
   }
 }
 
+# reset bypass cells and revision ties, as instantiated
+foreach domain {compute fabric} {
+  foreach {name master} {u_bypass_select INVx2_ASAP7_75t_L u_bypass_leg NOR2x1_ASAP7_75t_L u_release_leg NOR2x1_ASAP7_75t_L u_bypass_mux OR2x*} {
+    set inst [$block findInst u_reset_$domain.$name]
+    if {$inst eq "NULL" || ![string match $master [[$inst getMaster] getName]]} {
+      lappend failures "reset bypass cell u_reset_$domain.$name is missing or not a $master"
+    }
+  }
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set driving 0
+  foreach {kind master pin} {hi TIEHIx1_ASAP7_75t_L H lo TIELOx1_ASAP7_75t_L L} {
+    set inst [$block findInst u_ahb_regs.u_revision.bit${bit}_tie_$kind]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend failures "revision tie bit${bit}_tie_$kind is missing or not a $master"
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr driving
+    }
+  }
+  if {$driving != 1} {
+    lappend failures "revision bit $bit has $driving driving ties, not 1"
+  }
+}
+
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] {
     puts "FAIL $failure"

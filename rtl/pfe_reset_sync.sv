@@ -24,6 +24,33 @@ module pfe_reset_sync (
   end
 
   // scan bypass
-  assign rst = test_mode ? !rst_n : !release_stage[1];
+  // The multiplexer is built from kit cells that synthesis and layout keep, so that test_mode at 0
+  // holds the bypass leg at 0 in the netlist itself and rst_n reaches only the clear stages.
+  logic test_mode_n;
+  logic bypass_reset;
+  logic release_reset;
+
+  (* dont_touch = "true" *) INVx2_ASAP7_75t_L u_bypass_select (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  (* dont_touch = "true" *) NOR2x1_ASAP7_75t_L u_bypass_leg (
+    .A(rst_n),
+    .B(test_mode_n),
+    .Y(bypass_reset)
+  );
+
+  (* dont_touch = "true" *) NOR2x1_ASAP7_75t_L u_release_leg (
+    .A(test_mode),
+    .B(release_stage[1]),
+    .Y(release_reset)
+  );
+
+  (* dont_touch = "true" *) OR2x2_ASAP7_75t_L u_bypass_mux (
+    .A(bypass_reset),
+    .B(release_reset),
+    .Y(rst)
+  );
 
 endmodule

@@ -62,18 +62,6 @@ to = ["u_reset_fabric.clear_stage"]
 modes = ["func"]
 reason = "hresetn clears the two asynchronous-clear stages of the fabric reset synchronizer and nothing else, and its release is retimed to hclk by them and two plain stages"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "synthesis builds the scan bypass of the compute reset synchronizer as a multiplexer with a consensus term, which keeps a structural path from rst_n to the internal reset; with test_mode at 0 the internal reset equals the last plain stage whatever rst_n does, so rst_n acts only on the asynchronous clears, and case analysis cannot see that the term is redundant"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "with test_mode at 1 each reset synchronizer passes its port straight to the internal reset, so that the tester drives the resets as data in step with the scan clocks"
-
 # single-bit synchronizers, two plain flops each
 [[crossing]]
 scheme = "synchroniser"
