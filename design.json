@@ -6,6 +6,7 @@
     "rtl/pfe_reset_sync.sv",
     "rtl/pfe_cdc_req.sv",
     "rtl/pfe_cdc_ack.sv",
+    "rtl/pfe_revision.sv",
     "rtl/pfe_ahb_regs.sv",
     "rtl/pfe_engine.sv",
     "rtl/pfe_fifo.sv",

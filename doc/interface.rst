@@ -391,7 +391,13 @@ Register map
      - 0
      - counter
      - as ACCEPTED
-   * - 0x020 to 0x7FC
+   * - 0x020
+     - ID
+     - RO
+     - 0x5046_0011
+     - [7:0] revision, [31:16] part number
+     - none, write ignored with OKAY
+   * - 0x024 to 0x7FC
      -
      -
      -
@@ -409,6 +415,40 @@ STATUS.idle is 1 when the engine is in IDLE with the initial clear done, STATUS.
 These fields pass through synchronizers and lag the compute domain by up to three ``hclk`` cycles, so their value in the first three cycles after a fabric reset is not defined.
 A counter read returns the count at the cycle in which the compute domain samples the request.
 Writing CTRL.enable to 0 closes the point input, drains the points in flight and the window, and then STATUS.idle returns to 1.
+
+Block identity
+--------------
+
+ID reads the same value at any time, whatever the state of the compute domain.
+Its part number is fixed in the RTL and the base layers.
+Its revision is ``{major, minor}``, four bits each, and release 1.1 reads 0x11.
+Each revision bit comes from one of two tie cells, one of each value, placed side by side in the layout.
+A later revision that changes only metal moves the bit's connection to the other tie, so software can tell it from the base release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - Bits
+     - Field
+     - Value
+     - Meaning
+   * - [31:16]
+     - part number
+     - 0x5046
+     - Dapitan-PFE
+   * - [15:8]
+     - reserved
+     - 0
+     -
+   * - [7:4]
+     - major revision
+     - 1
+     - base layers of release 1
+   * - [3:0]
+     - minor revision
+     - 1
+     - release 1.1, set by metal
 
 Weight memory window
 --------------------

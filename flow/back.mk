@@ -12,7 +12,7 @@ MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 BACK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: cts route final views eco picture signoff back-checks loop-report clock-report vt-share keepout scan-shift xprop \
-  views-check test-views-check test-back-checks
+  revision-eco views-check test-views-check test-back-checks
 
 $(eval $(call stage,4_1_cts,flow/cts.tcl,$(PLACED).odb,$(BACK_COMMON)))
 $(eval $(call stage,5_3_fill,flow/route.tcl,$(BUILD)/4_1_cts.odb,$(BACK_COMMON)))
@@ -84,18 +84,25 @@ xprop: $(FINAL).odb
 	python3 checks/xprop.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BUILD)/xprop
 
+# ID register read from the final netlist, as built and with every revision bit moved to its other tie
+REVISION := 0x11
+revision-eco: $(FINAL).odb
+	python3 checks/revision_eco.py --netlist $(FINAL).v --revision $(REVISION) --models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BUILD)/revision_eco
+
 # hand-off views read back against the final netlist and its routed timing
 views-check: $(VIEWS)/pfe_ff.lib
 	@$(BACK_ENV) python3 checks/views_check.py --views $(VIEWS) --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
 	  --pnr "$(PNR)" > $(BUILD)/views_check.log 2>&1; status=$$?; \
 	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
 
-back-checks: loop-report clock-report vt-share keepout scan-shift xprop views-check
+back-checks: loop-report clock-report vt-share keepout scan-shift xprop revision-eco views-check
 
 # every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell in
-# the keep-out, a low Vt limit, an open reset, a database without its parasitics, a clock gate
-# bypassed, a loop pattern that matches nothing, a missing database, and doctored views (a dropped
-# LEF pin, shifted or swapped models, a constraint that matches nothing, missing parasitics)
+# the keep-out, a low Vt limit, an open reset, a wrong revision, a missing revision tie, a database
+# without its parasitics, a clock gate bypassed, a loop pattern that matches nothing, a missing
+# database, and doctored views (a dropped LEF pin, shifted or swapped models, a constraint that
+# matches nothing, missing parasitics)
 BAD := $(BUILD)/bad_inputs
 test-back-checks: $(FINAL).odb $(VIEWS)/pfe_ff.lib
 	@mkdir -p $(BAD)
@@ -111,6 +118,11 @@ test-back-checks: $(FINAL).odb $(VIEWS)/pfe_ff.lib
 	sed 's/(rst_n)/(rst_n_open)/g' $(FINAL).v > $(BAD)/reset_open.v
 	! python3 checks/xprop.py --netlist $(BAD)/reset_open.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BAD)/reset_open
+	! python3 checks/revision_eco.py --netlist $(FINAL).v --revision 0x12 --models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BAD)/revision_claimed
+	sed '/u_revision.bit3_tie_lo /d' $(FINAL).v > $(BAD)/revision_twin.v
+	! python3 checks/revision_eco.py --netlist $(BAD)/revision_twin.v --revision $(REVISION) --models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BAD)/revision_twin
 	! $(BACK_ENV) STAGE_IN=$(PLACED).odb $(PNR) checks/clock_report.tcl 2>&1 | grep '^clock_report: PASS'
 	$(BACK_ENV) STAGE_IN=$(FINAL).odb BAD_OUT=$(BAD)/gate_bypassed.odb $(PNR) tests/bypass_clock_gate.tcl > $(BAD)/gate_bypassed.log 2>&1
 	cp $(FINAL).spef $(BAD)/gate_bypassed.spef

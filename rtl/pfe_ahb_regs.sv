@@ -41,6 +41,8 @@ module pfe_ahb_regs (
   localparam logic [8:0] WORD_SHIFT = 9'd1;
   localparam logic [8:0] WORD_MASK = 9'd2;
   localparam logic [8:0] WORD_STATUS = 9'd3;
+  localparam logic [8:0] WORD_ID = 9'd8;
+  localparam logic [15:0] PART_NUMBER = 16'h5046;
 
   // hclk cycles after an enable change during which the synchronized status is not trusted
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
@@ -116,6 +118,7 @@ module pfe_ahb_regs (
   logic        abort;
 
   logic [31:0] read_value;
+  logic [7:0] revision;
   logic [2:0]  response_part;
   logic [31:0] response_word;
   logic [7:0]  staging_write;
@@ -444,6 +447,11 @@ module pfe_ahb_regs (
     end
   end
 
+  // block identity
+  pfe_revision u_revision (
+    .revision(revision)
+  );
+
   // read data
   always_comb begin
     read_value = 32'd0;
@@ -464,6 +472,10 @@ module pfe_ahb_regs (
           read_value[0] = engine_idle;
           read_value[1] = status_running_sync;
           read_value[2] = !compute_ready_sync;
+        end
+        WORD_ID: begin
+          read_value[31:16] = PART_NUMBER;
+          read_value[7:0] = revision;
         end
         default: begin
         end

@@ -31,6 +31,8 @@ module pfe_tb;
   localparam logic [11:0] MASKED = 12'h014;
   localparam logic [11:0] LATE = 12'h018;
   localparam logic [11:0] OUTPUT = 12'h01C;
+  localparam logic [11:0] ID = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h5046_0011;
 
   localparam int OKAY = 1;
   localparam int ERROR = 2;
@@ -1097,8 +1099,12 @@ module pfe_tb;
     if (status != OKAY || (data & 32'h001F_0F0F) != 32'h0005_0301) fail($sformatf("SHIFT read right after its write gave %08x", data));
 
     // reserved space, read-only registers
-    expect_write(12'h020, 32'hFFFF_FFFF, OKAY, what);
-    expect_read(12'h020, 32'd0, 32'hFFFF_FFFF, "reserved 0x020");
+    expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_write(ID, 32'hFFFF_FFFF, OKAY, what);
+    expect_write(ID, 32'h0000_0000, OKAY, what);
+    expect_read(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after writes");
+    expect_write(12'h024, 32'hFFFF_FFFF, OKAY, what);
+    expect_read(12'h024, 32'd0, 32'hFFFF_FFFF, "reserved 0x024");
     expect_write(12'h3A4, 32'h1234_5678, OKAY, what);
     expect_read(12'h3A4, 32'd0, 32'hFFFF_FFFF, "reserved 0x3A4");
     expect_read(12'h7FC, 32'd0, 32'hFFFF_FFFF, "reserved 0x7FC");
