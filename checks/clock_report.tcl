@@ -173,6 +173,9 @@ if {[catch {
   set share [expr {100.0 * $total_gated / $total}]
   puts $report [format "total\t%d\t%d\t%.1f%%\nclock gates\t%d" $total $total_gated $share [dict size $gates]]
   lappend summary [format "%d of %d flops behind %d clock gates (%.1f%%)" $total_gated $total [dict size $gates] $share]
+  foreach group [dict keys $unlisted] {
+    puts $report "on the free clock and not listed: $group"
+  }
   if {[dict size $unlisted]} {
     fail "[dict size $unlisted] register groups on the free clock are not in the free-clock list, such as [lindex [dict keys $unlisted] 0]"
   }

@@ -78,7 +78,7 @@ The last two are plain flops without reset, so the internal reset (``rst_int``, 
 The other registers of the domain take ``rst_int`` as a synchronous reset, since the kit has no scan flop with an asynchronous clear.
 The internal reset asserts within four edges of the port falling and releases on the fourth edge after the port rises.
 In scan modes (``test_mode`` = 1) a bypass mux drives the wrapper output from the port, so the tester controls the reset.
-The bypass mux is built from four kit cells instantiated in the wrapper (an inverter on ``test_mode``, two NOR2 legs and an OR2), which synthesis and layout keep.
+The bypass leg is built from two kit cells instantiated in the wrapper (an inverter on ``test_mode`` and a NOR2 with ``rst_n``), which synthesis and layout keep, and synthesis builds the OR with the release stage.
 With ``test_mode`` at 0 the bypass leg is held at 0 in the netlist itself, so ``rst_n`` reaches only the asynchronous clears and the crossings check judges it as a reset crossing alone.
 A multiplexer left to synthesis became an OA222 with a consensus term that kept a structural path from the port to the internal reset in functional mode.
 

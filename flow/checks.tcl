@@ -66,7 +66,7 @@ foreach net {VDD VSS} {
 
 # reset bypass cells and revision ties, as instantiated
 foreach domain {compute fabric} {
-  foreach {name master} {u_bypass_select INVx2_ASAP7_75t_L u_bypass_leg NOR2x1_ASAP7_75t_L u_release_leg NOR2x1_ASAP7_75t_L u_bypass_mux OR2x*} {
+  foreach {name master} {u_bypass_select INVx2_ASAP7_75t_L u_bypass_leg NOR2x1_ASAP7_75t_L} {
     set inst [$block findInst u_reset_$domain.$name]
     if {$inst eq "NULL" || ![string match $master [[$inst getMaster] getName]]} {
       lappend failures "reset bypass cell u_reset_$domain.$name is missing or not a $master"

@@ -5,9 +5,9 @@ source $build/floorplan_plan.tcl
 # cells kept as instantiated
 # Repair merges tie cells that serve neighbouring loads, which would take the revision ties and
 # their open twins. The bypass legs of the reset synchronizers keep test_mode between rst_n and the
-# internal reset, and only their output cell may be resized.
+# internal reset.
 set_dont_touch [get_cells {u_ahb_regs.u_revision.bit*_tie_hi u_ahb_regs.u_revision.bit*_tie_lo}]
-set_dont_touch [get_cells {u_reset_*.u_bypass_select u_reset_*.u_bypass_leg u_reset_*.u_release_leg}]
+set_dont_touch [get_cells {u_reset_*.u_bypass_select u_reset_*.u_bypass_leg}]
 
 # outline
 initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area

@@ -24,11 +24,11 @@ module pfe_reset_sync (
   end
 
   // scan bypass
-  // The multiplexer is built from kit cells that synthesis and layout keep, so that test_mode at 0
-  // holds the bypass leg at 0 in the netlist itself and rst_n reaches only the clear stages.
+  // The bypass leg is built from kit cells that synthesis and layout keep, so that test_mode at 0
+  // holds it at 0 in the netlist itself and rst_n reaches only the clear stages. The OR with the
+  // release stage is left to synthesis, which gates fewer registers behind a kept reset cell.
   logic test_mode_n;
   logic bypass_reset;
-  logic release_reset;
 
   (* dont_touch = "true" *) INVx2_ASAP7_75t_L u_bypass_select (
     .A(test_mode),
@@ -41,16 +41,6 @@ module pfe_reset_sync (
     .Y(bypass_reset)
   );
 
-  (* dont_touch = "true" *) NOR2x1_ASAP7_75t_L u_release_leg (
-    .A(test_mode),
-    .B(release_stage[1]),
-    .Y(release_reset)
-  );
-
-  (* dont_touch = "true" *) OR2x2_ASAP7_75t_L u_bypass_mux (
-    .A(bypass_reset),
-    .B(release_reset),
-    .Y(rst)
-  );
+  assign rst = bypass_reset | !(test_mode | release_stage[1]);
 
 endmodule

@@ -6,7 +6,3 @@ endmodule
 module NOR2x1_ASAP7_75t_L (input A, input B, output Y);
   assign Y = !(A | B);
 endmodule
-
-module OR2x2_ASAP7_75t_L (input A, input B, output Y);
-  assign Y = A | B;
-endmodule
