@@ -14,7 +14,7 @@ STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all synth floorplan place equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci clean FORCE
+.PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -66,10 +66,12 @@ $(eval $(call stage,2_3_pdn,flow/pdn.tcl,$(BUILD)/2_2_scan.odb))
 $(eval $(call stage,3_1_place,flow/global_place.tcl,$(BUILD)/2_3_pdn.odb))
 $(eval $(call stage,3_2_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_place.odb))
 $(eval $(call stage,3_3_place,flow/place.tcl,$(BUILD)/3_2_stitch.odb,flow/report_placed.tcl flow/checks.tcl))
+$(eval $(call stage,3_4_spares,flow/spares.tcl,$(BUILD)/3_3_place.odb))
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_3_pdn.odb
 place: $(PLACED).odb
+spares: $(BUILD)/3_4_spares.odb
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED).odb

@@ -14,7 +14,7 @@ BACK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS
 .PHONY: cts route final views eco picture signoff back-checks loop-report clock-report vt-share keepout scan-shift xprop \
   revision-eco views-check test-views-check test-back-checks
 
-$(eval $(call stage,4_1_cts,flow/cts.tcl,$(PLACED).odb,$(BACK_COMMON)))
+$(eval $(call stage,4_1_cts,flow/cts.tcl,$(BUILD)/3_4_spares.odb,$(BACK_COMMON)))
 $(eval $(call stage,5_3_fill,flow/route.tcl,$(BUILD)/4_1_cts.odb,$(BACK_COMMON)))
 $(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/5_3_fill.odb,$(BACK_COMMON) flow/stream.py))
 
