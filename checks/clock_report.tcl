@@ -139,6 +139,10 @@ if {[catch {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
+    # spare flops are clocked by a tie cell until an ECO wires them, so they stand outside the trees
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set unit [lindex [split [$inst getName] .] 0]
     if {$unit eq [$inst getName]} {
       set unit top

@@ -395,6 +395,9 @@ def check_constraints(records, mode, corner, failures, report, unused):
         if "unconstrained endpoint" in heading and listed and all(is_unused for _, is_unused in listed):
             unused.update(name for name, _ in listed)
             continue
+        # spare flops keep their clock pins on a tie cell until an ECO wires them
+        if "unclocked register" in heading and listed and all(name.startswith("spare_") for name, _ in listed):
+            continue
         names = [name for name, is_unused in listed if not is_unused] or ["(none listed)"]
         failures.append(f"{label}: {heading} {' '.join(names[:5])}{' ...' if len(names) > 5 else ''}")
     report.append(f"{label:22} {len(records.get('sdc_message', []))} messages, "
