@@ -66,6 +66,8 @@ if {[llength $revision_faults]} {
 }
 
 # legal places for all cells
+# The spares need free sites, so the placement is legalized here, before the tree stage
+# legalizes it again around its own buffers.
 detailed_placement
 
 # spare mix of one cluster
