@@ -1,16 +1,16 @@
 name,figure,value
 pfe,bench_cycles_per_point,48
 pfe,bench_output_points,3346
-pfe,cell_area_um2,6854.8
+pfe,cell_area_um2,6985.38
 pfe,core_area_um2,26905.6
 pfe,die_area_um2,27626.4
-pfe,excepted_endpoints,2640
+pfe,excepted_endpoints,1298
 pfe,exceptions,16
-pfe,hold_slack_ns,0.006459
+pfe,hold_slack_ns,0.008507
 pfe,max_delays_ns,0.9
 pfe,period_ns,0.909
-pfe,power_mw,37.7133
-pfe,setup_slack_ns,0.079039
-pfe,synth_cells,34741
+pfe,power_mw,37.8956
+pfe,setup_slack_ns,0.037368
+pfe,synth_cells,35402
 pfe,timed_endpoints,44352
-pfe,wire_length_um,270489
+pfe,wire_length_um,273868
