@@ -189,3 +189,39 @@ Rows C1 to C4 were raised for closure and rows H1 to H3 for the hand-off.
      - serious
      - The three reset runs start with every flop and memory word random (seeds 11, 12 and 209), with traffic and an AHB access in the first cycle after each reset ends. The subordinate drops a hold that has lasted four cycles of the internal reset, since a real hold never lasts longer.
      - reset_compute, reset_fabric, reset_both
+
+Review of release 1.0
+=====================
+
+Release 1.0 (commit e5c3c37, run R10) was reviewed as the block's hand-off, with its layout, sign-off report and integration notes.
+Release 1.1 closes the four findings and keeps the outline, the pin places and the port list of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The crossings check lists the functional-mode crossing from ``rst_n`` as "other", taken on its reason and not verified. Synthesis builds the scan bypass of each reset synchronizer as an OA222 with a consensus term, so ``rst_n`` reaches the internal reset by a structural path that case analysis on ``test_mode`` cannot cut.
+     - serious
+     - The bypass leg of each synchronizer is an inverter on ``test_mode`` and a NOR2 with the port, instantiated as kit cells and kept by synthesis and layout, so ``test_mode`` at 0 holds the leg at 0 in the netlist itself. Synthesis builds the OR with the release stage, since a kept OR cell cost 68 gated flops. Both "other" entries are gone, and the crossings check judges ``rst_n`` and ``hresetn`` as reset crossings alone (it does not search shift mode). The placement checks stop on a missing or changed bypass cell.
+     - crossings, equivalence, gate simulation, scan shift, four-state check, reset_compute, reset_fabric, reset_both (R12)
+   * - R2
+     - The layout holds no spare cells, so a functional fix found after the base layers are made would need a full respin.
+     - serious
+     - A stage between placement and the clock tree places 33 clusters of 17 cells (561 cells, 1.52% of the placed cells, 68.3 um2) in proportion to the logic of each region, none in the keep-out, under a macro or in a channel without logic. Inputs are tied, outputs open, every spare is FIRM and named ``spare_*``, and none is in a scan chain. *Dapitan-PFE Integration Notes* gives the mix, the clusters by region and the lookup of the nearest free spare.
+     - spare stage report, placement, clocks, electrical and LVS (R12)
+   * - R3
+     - Software cannot tell a metal-only revision from the base release, because no register identifies the block.
+     - lesser
+     - ID at 0x020 reads part number 0x5046 and revision 0x11. Each revision bit comes from one of two tie cells of opposite value, placed side by side and named for the bit, so a metal change can set any revision.
+     - csr, revision check on the final netlist as built and with every bit moved to its other tie (R12)
+   * - R4
+     - Every sign-off run checked 60 of the die's 300 DRC windows, so four fifths of the layout had never been checked.
+     - lesser
+     - The release 1.1 layout was checked with further seeds of the drc check, each with its own output folder, and the windows, new windows and markers of each draw are recorded.
+     - drc draws of run R12 (``runs/r12_release.rst``)

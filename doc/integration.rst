@@ -103,6 +103,265 @@ Positions are the pin centers in um from the block's lower left corner, as ``pfe
      - x = 6.92 to 185.10 in pairs, each ``scan_out[i]`` 1.01 um east of ``scan_in[i]``, placed by where each chain runs and not in index order
 
 
+Spare cells
+===========
+
+The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all (run R12).
+They are 1.52% of the 36,997 standard cells placed before them and take 68.3 um2.
+With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.27% to 51.52%.
+The stage ``3_4_spares`` adds them after placement and before the clock tree, and the tree stage starts from its database.
+
+Each cluster has the same mix, chosen for the fixes that this design is likely to need.
+Inverters and buffers mend a polarity, a drive or a hold path.
+NAND, NOR and the AOI and OAI gates rebuild a term of a state machine's next state, a register decode of the AHB subordinate or a synchronous reset, which synthesis builds through logic.
+The XOR gate serves a compare or a sign in the datapath.
+The plain flop is the design's own register kind and can add a register bit or a pipeline stage, and the flop with asynchronous set and reset matches the first stages of the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 14
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In all
+   * - ``inverter``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 66
+   * - ``buffer``
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 66
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 66
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 66
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``flop``
+     - ``DFFHQNx2_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``reset_flop``
+     - ``DFFASRHQNx1_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``low_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 33
+   * - ``high_tie``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 33
+
+Every spare is named ``spare_NN_KIND`` or ``spare_NN_KIND_N``, where NN is the cluster, so ``spare_*`` finds them all.
+The low tie of a cluster drives the net ``spare_NN_tie_low``, which holds every data and clock input, and the high tie drives ``spare_NN_tie_high``, which holds the reset flop's active-low set and reset.
+All outputs are open.
+The spares are placed FIRM, so no later stage moves them, and each has dont_touch except the two flops, since a flop with dont_touch stops the clock tree builder.
+They are in no scan chain.
+
+The stage counts the placed standard cells in a grid of 8 by 6 regions of 23.73 x 23.62 um over the core and shares the clusters among the regions in proportion, by largest remainder.
+A region that takes two clusters is cut into equal shares of its cells along its longer side.
+Each cluster goes to the placed cell nearest the centre of mass of its share, so no cluster lands in the keep-out, on a macro or in a channel without logic, and the legalizer then places its cells on free sites around that point.
+The 27 regions not listed below hold no cluster.
+Most of them lie under the SRAM banks or the weight memory, and the others hold too little logic for a whole cluster.
+Positions are the centres of each cluster's cells in um from the block's lower left corner.
+
+.. list-table:: Clusters by region (run R12)
+   :header-rows: 1
+   :widths: 10 18 18 10 10 44
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Cells
+     - Clusters
+     - Cluster positions
+   * - 0,3
+     - 1.1 to 24.8
+     - 72.0 to 95.6
+     - 1653
+     - 2
+     - 01 (13.0, 84.0), 02 (21.3, 83.6)
+   * - 1,2
+     - 24.8 to 48.5
+     - 48.3 to 72.0
+     - 1835
+     - 2
+     - 03 (30.5, 60.3), 04 (41.9, 59.7)
+   * - 1,3
+     - 24.8 to 48.5
+     - 72.0 to 95.6
+     - 2011
+     - 2
+     - 05 (30.3, 85.2), 06 (41.6, 84.6)
+   * - 2,2
+     - 48.5 to 72.3
+     - 48.3 to 72.0
+     - 1950
+     - 2
+     - 07 (54.5, 60.8), 08 (66.5, 62.8)
+   * - 2,3
+     - 48.5 to 72.3
+     - 72.0 to 95.6
+     - 1435
+     - 1
+     - 09 (58.9, 80.7)
+   * - 4,1
+     - 96.0 to 119.7
+     - 24.7 to 48.3
+     - 727
+     - 1
+     - 10 (115.5, 35.2)
+   * - 4,3
+     - 96.0 to 119.7
+     - 72.0 to 95.6
+     - 621
+     - 1
+     - 11 (116.2, 82.3)
+   * - 4,4
+     - 96.0 to 119.7
+     - 95.6 to 119.2
+     - 1507
+     - 1
+     - 12 (106.4, 107.1)
+   * - 5,0
+     - 119.7 to 143.4
+     - 1.1 to 24.7
+     - 911
+     - 1
+     - 13 (130.5, 19.4)
+   * - 5,1
+     - 119.7 to 143.4
+     - 24.7 to 48.3
+     - 1910
+     - 2
+     - 14 (125.2, 35.0), 15 (137.4, 34.4)
+   * - 5,2
+     - 119.7 to 143.4
+     - 48.3 to 72.0
+     - 1254
+     - 1
+     - 16 (131.2, 60.9)
+   * - 5,3
+     - 119.7 to 143.4
+     - 72.0 to 95.6
+     - 783
+     - 1
+     - 17 (127.4, 80.9)
+   * - 5,4
+     - 119.7 to 143.4
+     - 95.6 to 119.2
+     - 1212
+     - 1
+     - 18 (131.4, 107.5)
+   * - 6,0
+     - 143.4 to 167.2
+     - 1.1 to 24.7
+     - 857
+     - 1
+     - 19 (153.5, 20.5)
+   * - 6,1
+     - 143.4 to 167.2
+     - 24.7 to 48.3
+     - 2112
+     - 2
+     - 20 (149.8, 35.0), 21 (161.9, 36.5)
+   * - 6,2
+     - 143.4 to 167.2
+     - 48.3 to 72.0
+     - 1866
+     - 2
+     - 22 (151.4, 60.5), 23 (161.2, 60.5)
+   * - 6,3
+     - 143.4 to 167.2
+     - 72.0 to 95.6
+     - 2010
+     - 2
+     - 24 (151.5, 83.2), 25 (161.4, 84.1)
+   * - 6,4
+     - 143.4 to 167.2
+     - 95.6 to 119.2
+     - 1989
+     - 2
+     - 26 (150.8, 107.9), 27 (162.7, 107.1)
+   * - 7,1
+     - 167.2 to 190.9
+     - 24.7 to 48.3
+     - 1357
+     - 1
+     - 28 (178.3, 40.5)
+   * - 7,2
+     - 167.2 to 190.9
+     - 48.3 to 72.0
+     - 1667
+     - 2
+     - 29 (172.5, 61.8), 30 (185.8, 60.3)
+   * - 7,3
+     - 167.2 to 190.9
+     - 72.0 to 95.6
+     - 1738
+     - 2
+     - 31 (172.8, 82.8), 32 (185.5, 83.8)
+   * - 7,4
+     - 167.2 to 190.9
+     - 95.6 to 119.2
+     - 1132
+     - 1
+     - 33 (175.0, 105.7)
+
+``build/pfe/3_4_spares.txt`` gives these figures for each build, and ``build/pfe/3_4_spares.tsv`` lists every spare with its cell, position and cluster.
+
+Revision ties
+=============
+
+Each bit of the revision field of ID (*Dapitan-PFE Interface*, section Block identity) has a high and a low tie, ``u_ahb_regs.u_revision.bitI_tie_hi`` and ``u_ahb_regs.u_revision.bitI_tie_lo``, of which only one drives a load.
+Release 1.1 reads revision 0x11, so bits 0 and 4 use their high ties and the other bits their low ties.
+The spare stage places the open tie on a site that abuts the driving one, in the same row or in the row above or below, and fixes both with dont_touch.
+A metal change sets a bit by moving its net from one tie to the other.
+The stage stops when any of the 16 ties is missing or when a bit has not exactly one tie that drives a load.
+The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460011 and 0x504600EE.
+
+Using a spare in an ECO
+=======================
+
+``flow/spare_lookup.tcl`` gives ``nearest_spare``, which returns the free spare nearest a point whose cell matches a pattern.
+A spare is free while its output has no net.
+
+.. code-block:: tcl
+
+   source flow/spare_lookup.tcl
+   set gate [nearest_spare NAND2* 150.0 60.0]
+   set flop [nearest_spare DFFHQN* 150.0 60.0]
+
+The ECO clears dont_touch on the spare and on its cluster's tie net, moves the inputs that it needs from the tie net to the new nets, and connects the output.
+Inputs that the fix does not use stay on the tie net.
+The timer lists the spare flops' clock pins as unclocked register pins when ``pfe.v`` is read with the constraints, and the SoC's timing of the flat netlist sees the same warning until an ECO wires a spare.
+
 Placement in the SoC
 ====================
 

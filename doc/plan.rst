@@ -175,8 +175,8 @@ Each lane group gates its pipeline and holding registers.
 The AHB subordinate gates the SHIFT and MASK registers and the read data register, which synthesis left on the free clock.
 Synthesis infers a gate for every other group of four bits or more that loads under an enable, one gate for each enable and drive.
 
-The final netlist has 475 clock gates.
-Nine of them gate the SRAM macros, and 8,796 of the 10,406 flops sit behind the other 466 (run R10).
+The final netlist has 474 clock gates.
+Nine of them gate the SRAM macros, and 8,776 of the 10,406 flops sit behind the other 465 (run R12).
 The registers listed below stay on the free clock.
 The clock report holds the final netlist to this list by register name, and fails on any other flop that is not behind a gate.
 
@@ -197,9 +197,9 @@ The clock report holds the final netlist to this list by register name, and fail
      - 256
      - the window's dirty flags, each set alone and cleared by row, so a gate would serve a single bit
    * - under four bits
-     - 29
-     - 36
-     - flags, pointers and short counters, where a gate costs as much area as the multiplexers that it saves
+     - 33
+     - 56
+     - flags, pointers, short counters and the window's clear mask, whose bits each clear under their own select, where a gate costs as much area as the multiplexers that it saves
    * - state machines
      - 4
      - 15

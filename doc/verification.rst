@@ -321,6 +321,13 @@ Each one was seen to fail on a bad input.
    * - ``checks/keepout.py``
      - no cell, pin or signal wire on M1 to M7 inside the southwest keep-out
      - a cell moved into the keep-out
+   * - ``checks/revision_eco.py``
+     - ID read from the final netlist gives 0x50460011 as built and 0x504600EE with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read
+     - a wrongly claimed revision (0x12), and a netlist with one revision tie removed
    * - ``checks/views_check.py``
      - every port alike in the LEF, both timing models and both SDC files, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing (*Dapitan-PFE Integration Notes*, section Checks of the views)
      - seven doctored copies of the views (``tests/test_views_check.py``)
+
+The spare flops (``spare_*``) have their clock pins on a tie cell until an ECO wires them.
+The clock report leaves them out of its counts, and the views check accepts the timer's warning on unclocked register pins only when every pin it names belongs to a spare.
+The other checks read the spares like any other cell.
