@@ -29,17 +29,17 @@ The constraints of both modes derate the macros' timing by 10% at SS and FF.
 
 The timing models agree with the flat timing of the routed block when they are read with the block's own derates in force (5% on cells and nets, 10% on the macros), so the SoC's timing applies its usual derates to the block's arcs as well.
 Each model counts the block's clock tree into its arcs, so the SoC's timing adds no latency at the block's clock pins, while its clock tree builder takes the mean insertion delay of `Clocks and resets`_ as each pin's own delay to balance the block's registers with its own.
-The resets' maximum delay of 0.9 ns ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted (R10 slack at SS: 192 ps flat, 364 ps in the model).
+The resets' maximum delay of 0.9 ns ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted (R12 slack at SS: 555 ps flat, 691 ps in the model).
 
 
 Checks of the views
 ===================
 
-``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R10, all passed):
+``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R12, all passed):
 
 - Each of the 354 ports of ``pfe.v`` is in ``pfe.lef``, both timing models and the SDC of both modes, with the same direction and width, and each LEF pin lies on the edge given in `Pin map`_.
 - The SDC of each mode, read on ``pfe.v`` with ``pfe.spef`` at SS and at FF, gives no message and leaves no endpoint unconstrained.
-- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints. The largest difference in run R10 was 0.6 ps. The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
+- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints. The largest difference in run R12 was 0.6 ps. The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
 
 The check was seen to fail on seven doctored copies of the views: a LEF pin dropped, a setup arc 50 ps late, a clock-to-output that counts the clock port's driver, the SS model given as the FF one, an SDC line that names a pin that does not exist, a scan output without its delay, and the parasitics missing.
 
@@ -51,7 +51,7 @@ Pin map
 
 Signal pins are 24 nm wide and 84 nm deep, on M4 along the west and east edges and on M5 along the north edge.
 The south edge has none.
-Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R10 gives them.
+Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R12 gives them, unchanged since release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +374,7 @@ It is left for the SoC's thermal and process monitor and its analog routing, whi
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``).
 The SoC grid must join every strap.
-The block's own static drop, fed over all its straps, is 1.24% on VDD and 1.22% on VSS at 37.71 mW (run R10).
+The block's own static drop, fed over all its straps, is 1.24% on VDD and 1.23% on VSS at 37.90 mW (run R12).
 Of the 3% allowed per rail, the SoC's grid and bumps may therefore take up to 1.76%.
 
 
@@ -391,15 +391,15 @@ Clocks and resets
      - Insertion delay at FF
    * - ``clk``
      - 909 ps
-     - 203 to 225 ps, mean 214 ps
-     - 126 to 139 ps, mean 133 ps
+     - 200 to 221 ps, mean 212 ps
+     - 122 to 137 ps, mean 130 ps
    * - ``hclk``
      - 2.5 ns
-     - 118 to 130 ps, mean 127 ps
-     - 74 to 82 ps, mean 78 ps
+     - 121 to 128 ps, mean 125 ps
+     - 76 to 80 ps, mean 78 ps
 
-The figures are those of the clock report of run R10, over every register and both gated and free branches.
-The SRAM macros' clock pins lie between 187 and 236 ps at SS.
+The figures are those of the clock report of run R12, over every register and both gated and free branches.
+The SRAM macros' clock pins lie between 184 and 231 ps at SS.
 
 The two clocks are asynchronous. Every crossing between them is synchronized inside the block and bounded by a maximum delay of 0.9 ns.
 Its port budgets count from the mean clock arrival at the port registers, so the SoC should balance its own registers on these ports to that arrival.

@@ -120,8 +120,8 @@ A change of the RTL or of the testbench can move the start that a seed gives, so
 Results
 =======
 
-All figures are from run R11, the sign-off groups lock, design, bench, coverage and mutants on commit c7818d7.
-Run R10 on commit e5c3c37, before the three latency cases for mutant 95, gave the same figures except 18 of 20 mutants caught in control logic and 18.5 s for the twelve runs.
+All figures are from run R12, the sign-off of release 1.1 on commit 35ad37d.
+Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines and 443 of 449 branches before the ID register and the new reset bypass.
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,10 @@ Run R10 on commit e5c3c37, before the three latency cases for mutant 95, gave th
      - 48.00 cycles a point over 3,346 points
      - 48
    * - line coverage
-     - 99.8% (991 of 993)
+     - 99.8% (995 of 997)
      - 90%
    * - branch coverage
-     - 98.7% (443 of 449)
+     - 98.9% (445 of 450)
      - 90%
    * - mutants caught, drawn over all modules
      - 29 of 30
@@ -149,9 +149,8 @@ Run R10 on commit e5c3c37, before the three latency cases for mutant 95, gave th
      - 19 of 20
      - 14 of 20
 
-The twelve runs take 26.9 s together in the simulator that sign-off uses.
 The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
-The six branches left uncovered are that arm, the remote-error arm of the two crossing completions, the scan bypass of the reset synchronizer (``test_mode`` is 0 in every run) and two else arms of the window's clear state.
+The five branches left uncovered (run R12) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
 
 Mutants that survive
 ====================

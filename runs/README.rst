@@ -116,3 +116,12 @@ in the file named in its first column.
      - n/a
      - n/a
      - n/a
+   * - ``r12_release``
+     - 35ad37d
+     - sign-off and release 1.1, DRC draws
+     - +37.4 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0 markers
+     - 6,985 um2 cells
