@@ -228,6 +228,7 @@ The property says that when the fabric's internal reset ends after an ``hresetn`
      - reached at step 357, so the first task is not vacuous
 
 On the original RTL both pulse tasks hold.
+The three tasks were run again on the reset synchronizer of release 1.1, whose bypass leg is built from kit cells (``checks/proofs/reset_cells.sv`` models them), with the same results (the first in 365 s).
 The property is bounded, its synchronizers sample exact values, and pulse lengths are rounded down to whole steps.
 That the flag's value during reset reaches no output is still reasoning.
 The tasks run from the project's root with ``MUTANT_RTL`` naming the mutated copy, for example::
