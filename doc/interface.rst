@@ -112,7 +112,7 @@ Every output comes straight from a register, except ``scan_out``, which stays lo
      - 12
      - ``hclk``
      - north
-     - byte address within the 4 KiB window
+     - byte address within the 4 KiB window, word aligned
    * - ``htrans``
      - in
      - 2
@@ -324,8 +324,10 @@ AHB-Lite subordinate
 ====================
 
 A transfer is an address phase at an ``hclk`` edge with ``hsel`` = 1, ``htrans[1]`` = 1 and ``hready`` = 1.
-Only 32-bit word transfers are supported, and ``haddr[1:0]`` is not decoded.
-A transfer with ``hsize`` other than 3'b010 gets ERROR and changes nothing.
+Only aligned 32-bit word transfers are supported.
+A transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than 0, gets ERROR and changes nothing.
+This holds at every address, the weight window included, in every state, and for a transfer held from the first cycle after a fabric reset (see `First cycle after a reset`_).
+Release 1.1 does not decode ``haddr[1:0]`` and serves an unaligned word transfer at the aligned word.
 OKAY is given after zero or more wait states, during which ``hreadyout`` is 0 and ``hresp`` is 0.
 ERROR takes two cycles, the first with ``hresp`` = 1 and ``hreadyout`` = 0 and the second with ``hresp`` = 1 and ``hreadyout`` = 1.
 A transfer that gets ERROR changes no register and no memory word.
@@ -394,7 +396,7 @@ Register map
    * - 0x020
      - ID
      - RO
-     - 0x5046_0011
+     - 0x5046_0012
      - [7:0] revision, [31:16] part number
      - none, write ignored with OKAY
    * - 0x024 to 0x7FC
@@ -421,7 +423,8 @@ Block identity
 
 ID reads the same value at any time, whatever the state of the compute domain.
 Its part number is fixed in the RTL and the base layers.
-Its revision is ``{major, minor}``, four bits each, and release 1.1 reads 0x11.
+Its revision is ``{major, minor}``, four bits each.
+Release 1.1 reads 0x11 and release 1.2 reads 0x12.
 Each revision bit comes from one of two tie cells, one of each value, placed side by side in the layout.
 A later revision that changes only metal moves the bit's connection to the other tie, so software can tell it from the base release.
 
@@ -447,8 +450,8 @@ A later revision that changes only metal moves the bit's connection to the other
      - base layers of release 1
    * - [3:0]
      - minor revision
-     - 1
-     - release 1.1, set by metal
+     - 2
+     - release 1.2, set by metal
 
 Weight memory window
 --------------------
@@ -509,7 +512,7 @@ A counter read gets ERROR while STATUS still shows the compute domain in reset, 
 A weight access gets ERROR until STATUS.idle reads 1, which follows the end of the initial clear.
 
 After ``hresetn`` rises, a transfer whose address phase falls in the first cycle, while the internal reset is still active, is captured and held with wait states.
-It is served normally once the internal reset ends, so a write to CTRL in that cycle takes effect.
+It is decided once the internal reset ends by the rules of any other transfer, so an aligned write to CTRL in that cycle takes effect.
 The manager must drive IDLE transfers while ``hresetn`` is low.
 
 Resets during host operations

@@ -5,8 +5,9 @@ Dapitan-PFE Verification
 The block is verified against a bit-exact reference model at transaction level.
 The model (``model/pfe_model.py``) takes the accepted input transfers, the register writes and the flushes, and gives the expected output beats and counters.
 Its output depends only on that sequence, not on the timing inside the block.
+It also answers single transfers on the register map, with the engine taken as idle whenever it is disabled.
 A pair is cleared only after its successor has been gathered, and a pair that held no pixel retires empty, so a neighbor that the window masks is always a pixel that was never written.
-``model/gen_cases.py`` writes the inputs and expected streams of every run into ``tests/cases``, and the model's own arithmetic and window rules are tested by ``model/test_model.py``.
+``model/gen_cases.py`` writes the inputs, the expected streams and the extra host transfers of every run into ``tests/cases``, and the model's own arithmetic, window rules and register map are tested by ``model/test_model.py``.
 
 The testbench (``tb/pfe_tb.sv``) drives the point port, the feature port and an AHB-Lite manager with pipelined address and data phases.
 The two clocks run at 909 ps and 2.5 ns with a phase that the seed moves.
@@ -39,13 +40,16 @@ Runs
    * - reset_compute
      - A random start, a fabric reset alone and then a compute reset alone at 25 ns (see `Random start`_). The initial clear with a point offered from the moment ``rst_n`` rises, resets after 10, 45 and 90 points, resets during a commit, a read-back and a counter read, and accesses while the compute domain is held in reset.
    * - reset_fabric
-     - A random start, a compute reset alone and then a fabric reset alone at 25 ns. A fabric reset during a drain, which keeps the shifts and mask copied at enable, resets during a commit, a read-back and a counter read, a write held from the first ``hclk`` cycle after ``hresetn`` rises into a second fabric reset, and a write to CTRL in the first ``hclk`` cycle after ``hresetn`` rises.
+     - A random start, a compute reset alone and then a fabric reset alone at 25 ns. A fabric reset during a drain, which keeps the shifts and mask copied at enable, resets during a commit, a read-back and a counter read, a write held from the first ``hclk`` cycle after ``hresetn`` rises into a second fabric reset, and a write to CTRL in the first ``hclk`` cycle after ``hresetn`` rises. Two unaligned CTRL writes (``haddr[1:0]`` of 10 and 01) and an unaligned ID read, each in the first ``hclk`` cycle after a fabric reset, held and then refused, with CTRL left at 0.
    * - reset_both
      - A random start and both resets together at 25 ns. Both resets at the minimum length of 25 ns in mid-traffic, and each reset alone and both together started at 24 offsets across a commit, a read-back and a counter read.
    * - csr
-     - Reset values, field masks, reserved space, ERROR responses, ``hsel`` low, and the return mask with the counters.
+     - Reset values, field masks, reserved space, ERROR responses, ``hsel`` low, and the return mask with the counters. Unaligned reads and writes of CTRL, SHIFT, MASK, STATUS, two counters, ID, two unmapped words and weight parts 2 and 7, with ``haddr[1:0]`` of 01, 10 and 11 in turn, while the aligned transfer would be served. Aligned weight parts 0 to 6 followed by unaligned writes of all eight parts, after which the word must read unchanged, and then the aligned part 7, which must commit exactly the aligned parts. An unaligned write of 0 to CTRL while running. Three unaligned transfers of the case file ahead of each segment.
    * - random
-     - Ten random segments of shifts, masks, weights, ring order, input gaps and output backpressure, with STATUS and counter reads while points flow.
+     - Ten random segments of shifts, masks, weights, ring order, input gaps and output backpressure, with STATUS and counter reads while points flow. Three unaligned transfers of the case file ahead of each segment.
+
+The unaligned transfers of the case files have random addresses over the register map and the weight window, random offsets, directions and data, and take their expected response from the model.
+Every unaligned transfer of these two runs is checked by a read of its aligned word before and after it, and the two reads must agree.
 
 Every run also checks these rules at the ports:
 
