@@ -14,7 +14,7 @@ STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci clean FORCE
+.PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci ci-shipped clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -101,8 +101,16 @@ model-test:
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_rtl
 
-# continuous integration: RTL checks, the flow through global placement, equivalence and early sign-off
-ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early
+# continuous integration
+# The layout as shipped is release 1.1's base layers, rebuilt from their commit and held to their
+# digest, with the metal change on them: its stage, the ID read from both netlists, the paths
+# through the patch and the frozen layers. The flow from rtl/ through placement, its equivalence
+# and early sign-off are checks of a future base-layer build only.
+ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-shipped
+
+ci-shipped: final
+	$(MAKE) --no-print-directory revision-eco revision-base eco-paths
+	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff_frozen
 
 include flow/back.mk
 

@@ -11,15 +11,62 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 BACK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: cts route final views eco picture signoff back-checks loop-report clock-report vt-share keepout scan-shift xprop \
+.PHONY: base eco-stage eco-paths revision-base cts route final views eco picture signoff back-checks loop-report clock-report vt-share keepout scan-shift xprop \
   revision-eco views-check test-views-check test-back-checks
 
 $(eval $(call stage,4_1_cts,flow/cts.tcl,$(BUILD)/3_4_spares.odb,$(BACK_COMMON)))
 $(eval $(call stage,5_3_fill,flow/route.tcl,$(BUILD)/4_1_cts.odb,$(BACK_COMMON)))
-$(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/5_3_fill.odb,$(BACK_COMMON) flow/stream.py))
 
+# base layers of release 1.2: release 1.1's final layout, rebuilt by its own commit's flow and held
+# to the digest of its DEF and netlist
+BASE_COMMIT := 35ad37d7828deead2491cdb06b60fbc4cfa312c7
+BASE_DIR := build/base_1_1
+BASE_FINAL := $(BASE_DIR)/src/build/pfe/6_final
+BASE_DIGEST := flow/base_release_1_1.sha256
+BASE_REVISION := 0x11
+
+# A shallow clone fetches the commit first.
+$(BASE_DIR)/src/Makefile:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { test "$$(git rev-parse --is-shallow-repository 2>/dev/null)" = true && git fetch --quiet origin $(BASE_COMMIT); } || true
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: release 1.1 (commit $(BASE_COMMIT)) is not in this \
+	  checkout's history, so its base layers cannot be rebuilt and nothing is built in their place; clone with history"; exit 1; }
+	rm -rf $(BASE_DIR)/src
+	mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+
+# The base's own make runs without this one's settings, so that it builds exactly what release 1.1 built.
+$(BASE_DIR)/base.ok: $(BASE_DIR)/src/Makefile $(BASE_DIGEST)
+	@rm -f $@
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/src final > $(BASE_DIR)/make.log 2>&1 || \
+	  { tail -40 $(BASE_DIR)/make.log; echo "base: the release 1.1 flow failed, log $(BASE_DIR)/make.log"; exit 1; }
+	@cd $(dir $(BASE_FINAL)) && sha256sum --check --strict $(CURDIR)/$(BASE_DIGEST) || \
+	  { echo "base: the rebuilt base layers differ from release 1.1's digest, so the metal change stops"; exit 1; }
+	touch $@
+
+base: $(BASE_DIR)/base.ok
+
+# metal-only change on the base layers, from the patch list, then a database of the spliced DEF
+ECO_PATCH := flow/eco_release_1_2.toml
+ECO_SCRIPTS := flow/metal_eco.py flow/eco_edit.tcl flow/eco_route.tcl flow/eco_load.tcl flow/settings.tcl
+CELL_LEFS_AND_MACROS := $(CELL_LEFS) $(MACRO_LEFS)
+
+$(BUILD)/5_5_eco.sha: $(BASE_DIR)/base.ok $(ECO_PATCH) $(ECO_SCRIPTS) FORCE
+	$(call content,$@,$(BASE_FINAL).def $(ECO_PATCH) $(ECO_SCRIPTS),$(PNR))
+
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.sha
+	$(call timed,5_5_eco,$(BACK_ENV) python3 flow/metal_eco.py --patch $(ECO_PATCH) --base-def $(BASE_FINAL).def \
+	  --lef $(CELL_LEFS_AND_MACROS) --work $(BUILD)/eco --out $(BUILD)/5_5_eco.def --report $(BUILD)/5_5_eco.txt \
+	  --pnr "$(PNR)" > $(BUILD)/5_5_eco.log 2>&1 && \
+	  $(BACK_ENV) ECO_DEF=$(BUILD)/5_5_eco.def $(PNR) flow/eco_load.tcl >> $(BUILD)/5_5_eco.log 2>&1)
+
+$(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/5_5_eco.odb,$(BACK_COMMON) flow/stream.py))
+
+# The tree and routing of rtl/ from scratch stay as targets for a future base-layer build; the
+# final layout of this release is the metal change above.
 cts: $(BUILD)/4_1_cts.odb
 route: $(BUILD)/5_3_fill.odb
+eco-stage: $(BUILD)/5_5_eco.odb
 final: $(FINAL).odb
 
 # hand-off views, one corner a session
@@ -49,7 +96,15 @@ $(BUILD)/layout.png: $(FINAL).odb flow/picture.tcl
 	  > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture in $@"; exit 1; }
 
-picture: $(BUILD)/layout.png
+# the metal change's nets and spares over the base's wires in the north half
+ECO_PICTURE_AREA := 66,98,116,144
+$(BUILD)/layout_eco.png: $(FINAL).odb flow/picture_eco.py
+	klayout -zz -r flow/picture_eco.py -rd def_file=$(FINAL).def -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd changed=$(BUILD)/eco/changed.txt -rd area=$(ECO_PICTURE_AREA) -rd png=$@ \
+	  -rd "spares=$$(awk '/^spare /{print $$3} /^tie /{sub(/:$$/, "", $$3); print "u_ahb_regs.u_revision.bit" $$3 "_tie_hi u_ahb_regs.u_revision.bit" $$3 "_tie_lo"}' $(BUILD)/5_5_eco.txt | tr '\n' ' ')" \
+	  > $(BUILD)/layout_eco.log 2>&1 || { tail -20 $(BUILD)/layout_eco.log; exit 1; }
+
+picture: $(BUILD)/layout.png $(BUILD)/layout_eco.png
 
 # Sign-off rebuilds whatever is out of date from synthesis to the GDS and the views, then runs the
 # project's layout checks and the whole sign-off run. Both run before either result counts.
@@ -85,10 +140,19 @@ xprop: $(FINAL).odb
 	  --simulator "$(NETLIST_SIM)" --work $(BUILD)/xprop
 
 # ID register read from the final netlist, as built and with every revision bit moved to its other tie
-REVISION := 0x11
+REVISION := 0x12
 revision-eco: $(FINAL).odb
 	python3 checks/revision_eco.py --netlist $(FINAL).v --revision $(REVISION) --models $(CELL_MODELS) \
 	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BUILD)/revision_eco
+
+# the base layers' netlist still reads release 1.1's revision
+revision-base: $(BASE_DIR)/base.ok
+	python3 checks/revision_eco.py --netlist $(BASE_FINAL).v --revision $(BASE_REVISION) --models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BUILD)/revision_base
+
+# worst paths through the nets that the metal change routed
+eco-paths: $(FINAL).odb
+	$(call layout_check,eco_paths)
 
 # hand-off views read back against the final netlist and its routed timing
 views-check: $(VIEWS)/pfe_ff.lib
@@ -96,13 +160,15 @@ views-check: $(VIEWS)/pfe_ff.lib
 	  --pnr "$(PNR)" > $(BUILD)/views_check.log 2>&1; status=$$?; \
 	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
 
-back-checks: loop-report clock-report vt-share keepout scan-shift xprop revision-eco views-check
+back-checks: loop-report clock-report vt-share keepout scan-shift xprop revision-eco revision-base eco-paths views-check
 
 # every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell in
 # the keep-out, a low Vt limit, an open reset, a wrong revision, a missing revision tie, a database
 # without its parasitics, a clock gate bypassed, a loop pattern that matches nothing, a missing
-# database, and doctored views (a dropped LEF pin, shifted or swapped models, a constraint that
-# matches nothing, missing parasitics)
+# database, doctored views (a dropped LEF pin, shifted or swapped models, a constraint that
+# matches nothing, missing parasitics), a patch net missing from the netlist, a base with one
+# spare moved, a patch asking for a spare kind that the base lacks, and a tie already where the
+# patch would move it
 BAD := $(BUILD)/bad_inputs
 test-back-checks: $(FINAL).odb $(VIEWS)/pfe_ff.lib
 	@mkdir -p $(BAD)
@@ -118,7 +184,7 @@ test-back-checks: $(FINAL).odb $(VIEWS)/pfe_ff.lib
 	sed 's/(rst_n)/(rst_n_open)/g' $(FINAL).v > $(BAD)/reset_open.v
 	! python3 checks/xprop.py --netlist $(BAD)/reset_open.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BAD)/reset_open
-	! python3 checks/revision_eco.py --netlist $(FINAL).v --revision 0x12 --models $(CELL_MODELS) \
+	! python3 checks/revision_eco.py --netlist $(FINAL).v --revision $(BASE_REVISION) --models $(CELL_MODELS) \
 	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BAD)/revision_claimed
 	sed '/u_revision.bit3_tie_lo /d' $(FINAL).v > $(BAD)/revision_twin.v
 	! python3 checks/revision_eco.py --netlist $(BAD)/revision_twin.v --revision $(REVISION) --models $(CELL_MODELS) \
@@ -134,4 +200,17 @@ test-back-checks: $(FINAL).odb $(VIEWS)/pfe_ff.lib
 	cd $(BAD)/loop_pattern && $(BACK_ENV) BUILD_DIR=. CONSTRAINTS_DIR=$(CURDIR)/constraints STAGE_IN=$(abspath $(FINAL)).odb \
 	  $(PNR) $(CURDIR)/checks/loop_report.tcl 2>&1 | grep '^loop_report: FAIL .*product_clr\* matches no register'
 	$(BACK_ENV) python3 tests/test_views_check.py --views $(VIEWS) --work $(BAD)/views --pnr "$(PNR)"
+	mkdir -p $(BAD)/eco_paths/eco
+	echo no_such_net > $(BAD)/eco_paths/eco/changed.txt
+	$(BACK_ENV) BUILD_DIR=$(BAD)/eco_paths STAGE_IN=$(FINAL).odb $(PNR) checks/eco_paths.tcl 2>&1 | grep '^eco_paths: FAIL net no_such_net'
+	mkdir -p $(BAD)/base
+	sed '0,/- spare_01_aoi21 \([^ ]*\) + FIXED ( \([0-9]*\) /s//- spare_01_aoi21 \1 + FIXED ( 0 /' $(BASE_FINAL).def > $(BAD)/base/6_final.def
+	cp $(BASE_FINAL).v $(BAD)/base/6_final.v
+	cd $(BAD)/base && ! sha256sum --check --strict --quiet $(CURDIR)/$(BASE_DIGEST)
+	sed 's/kind = "nor2"/kind = "nor3"/' $(ECO_PATCH) > $(BAD)/eco_no_spare.toml
+	python3 flow/metal_eco.py --patch $(BAD)/eco_no_spare.toml --base-def $(BASE_FINAL).def --lef $(CELL_LEFS_AND_MACROS) \
+	  --work $(BAD)/eco_no_spare --out $(BAD)/eco_no_spare.def --report $(BAD)/eco_no_spare.txt --pnr false 2>&1 | grep 'no free spare of kind nor3'
+	sed '0,/to = "lo"/s//to = "hi"/' $(ECO_PATCH) > $(BAD)/eco_tie_held.toml
+	python3 flow/metal_eco.py --patch $(BAD)/eco_tie_held.toml --base-def $(BASE_FINAL).def --lef $(CELL_LEFS_AND_MACROS) \
+	  --work $(BAD)/eco_tie_held --out $(BAD)/eco_tie_held.def --report $(BAD)/eco_tie_held.txt --pnr false 2>&1 | grep 'revision bit 0'
 	@echo "test-back-checks: PASS every check failed on its bad input"

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Table of the DRC draws of one layout: the windows that each draw checked, how many were new, its
 markers, and the share of the die covered so far. Run with KLayout's Python module, for example
-$PYTHON_EXE runs/drc_windows.py --draw 0:build/signoff/pfe --draw 1:build/drc_seed1 ..."""
+$PYTHON_EXE runs/drc_windows.py --draw 0:build/signoff/pfe --draw 1:build/drc_seed1 ...
+With --listed, a file of window numbers (row * 20 + column, such as the metal change's list), it also
+counts the listed windows that each draw covered."""
 
 import argparse
 import json
@@ -44,11 +46,17 @@ def window_tile(path, die_width, die_height):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--draw", action="append", required=True, help="SEED:FOLDER of a sign-off run with its drc check")
+    parser.add_argument("--listed", help="file of window numbers to follow")
     parser.add_argument("--die", nargs=2, type=float, default=[191.97, 143.91], metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
+    listed = set()
+    if args.listed:
+        listed = {int(word) for word in Path(args.listed).read_text().split()}
+        if not listed:
+            raise SystemExit(f"{args.listed}: no windows listed")
     seen = set()
-    print("seed\twindows\tnew\tmarkers\tstock_markers\tcovered\tshare")
+    print("seed\twindows\tnew\tmarkers\tstock_markers\tcovered\tshare" + ("\tlisted_new\tlisted_covered" if listed else ""))
     for draw in args.draw:
         seed, folder = draw.split(":", 1)
         folder = Path(folder)
@@ -66,8 +74,13 @@ def main():
         new = tiles - seen
         seen |= tiles
         figures = drc["figures"]
-        print(f"{seed}\t{len(tiles)}\t{len(new)}\t{figures['drc_violations']['value']}\t{figures['drc_stock_markers']['value']}"
-              f"\t{len(seen)}\t{100 * len(seen) / (COLUMNS * ROWS):.1f}%")
+        line = (f"{seed}\t{len(tiles)}\t{len(new)}\t{figures['drc_violations']['value']}\t{figures['drc_stock_markers']['value']}"
+                f"\t{len(seen)}\t{100 * len(seen) / (COLUMNS * ROWS):.1f}%")
+        if listed:
+            line += f"\t{len(new & listed)}\t{len(seen & listed)} of {len(listed)}"
+        print(line)
+    if listed:
+        print("listed windows not checked: " + (" ".join(str(window) for window in sorted(listed - seen)) or "none"))
     return 0
 
 
