@@ -150,9 +150,12 @@ def main():
     report = []
 
     # pins in use
-    used = set()
+    net_size = {}
     for entry in base_nets.values():
-        used.update(connections(entry))
+        pins = connections(entry)
+        for pin in pins:
+            net_size[pin] = len(pins)
+    used = set(net_size)
 
     def centre(name):
         if name in chosen:
@@ -201,6 +204,27 @@ def main():
         report.append(f"spare {spare['label']}: {name} ({placed[name][0]}), {distance / dbu:.1f} um from what it serves")
 
     # revision ties, found by name
+    # The base must read the patch's base revision, and the moves must give its new one.
+    def driving_level(bit):
+        levels = []
+        for level, pin in (("hi", "H"), ("lo", "L")):
+            key = (f"u_ahb_regs.u_revision.bit{bit}_tie_{level}", pin)
+            if net_size.get(key, 0) > 1:
+                levels.append(level)
+        if len(levels) != 1:
+            fail(f"revision bit {bit} has {len(levels)} driving ties in the base")
+        return levels[0]
+
+    levels = {bit: driving_level(bit) for bit in range(8)}
+    base_revision = sum(1 << bit for bit, level in levels.items() if level == "hi")
+    if base_revision != patch["base_revision"]:
+        fail(f"the base reads revision {base_revision:#04x}, not {patch['base_revision']:#04x}")
+    for tie in patch.get("tie", []):
+        levels[tie["bit"]] = tie["to"]
+    new_revision = sum(1 << bit for bit, level in levels.items() if level == "hi")
+    if new_revision != patch["revision"]:
+        fail(f"the tie moves give revision {new_revision:#04x}, not {patch['revision']:#04x}")
+    report.append(f"base {patch['base_commit']}, revision {base_revision:#04x} to {new_revision:#04x}")
     for tie in patch.get("tie", []):
         prefix = f"u_ahb_regs.u_revision.bit{tie['bit']}_tie_"
         target, other = (prefix + tie["to"], prefix + ("hi" if tie["to"] == "lo" else "lo"))
