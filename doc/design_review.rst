@@ -225,3 +225,55 @@ Release 1.1 closes the four findings and keeps the outline, the pin places and t
      - lesser
      - The release 1.1 layout was checked with further seeds of the drc check, each with its own output folder, and the windows, new windows and markers of each draw are recorded.
      - drc draws of run R12 (``runs/r12_release.rst``)
+
+Release 1.2 plan
+================
+
+Release 1.2 changes the behaviour of the AHB-Lite subordinate in metal alone, on the base layers of release 1.1.
+Row M1 is the change itself.
+The plan of the change was then read against the released layout, its flow and the sign-off's rules, and rows P1 to P6 give what that reading found and how the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - A word read at 0x002 gets OKAY with CTRL's value, and a word write at 0x021 is taken as a write of ID, because the subordinate of release 1.1 ignores ``haddr[1:0]``. A software or interconnect fault that misaligns an address goes unseen.
+     - serious
+     - An unaligned word transfer gets the two-cycle ERROR and changes nothing, at every address and in every state, the transfer held from the first cycle after a fabric reset included. Size bit 0 is read as ``hsize[0] | haddr[1] | haddr[0]`` at one net, which feeds both the direct decision and the captured size, so no register is added. ID reads revision 0x12.
+     - csr, random and reset_fabric runs; ``equiv`` and ``rtl`` of the final netlist; gate simulation; revision check (R13)
+   * - P1
+     - A patch copied from a fresh synthesis does not fit the base. The base netlist has been scan-swapped, buffered and repaired, and ``haddr[1:0]`` have no cell in it, so a diff against a fresh synthesis spans the whole decision logic in cells that the spares lack.
+     - serious
+     - The patch is a short list of edits written by hand at one net (``flow/eco_release_1_2.toml``), each spare found by query as the nearest free one of its kind, with spare buffers on ``haddr[1:0]``. The fresh synthesis is only the reference for ``equiv``.
+     - ``equiv`` and ``rtl`` of the final netlist, gate simulation of the new testbench (R13)
+   * - P2
+     - The base cannot be rebuilt, or is rebuilt different, and CI checks a layout that does not ship, since ``make ci`` places the new RTL from scratch.
+     - serious
+     - The base is built by the flow of commit 35ad37d, taken from the history, and held to the committed digest of its final DEF and netlist. The flow stops when the commit is missing or the digest differs. ``make ci`` builds the base and the change and checks both, and the README says which of its checks concern only a future base-layer build.
+     - digest check in the clean-checkout run (R13)
+   * - P3
+     - An unaligned transfer in the first cycle after ``hresetn`` rises is held and decided from the captured address, which has no offset bits, so the fix seems to need a new flop. Spare flops are not scan flops, and neither the scan check nor the clock report would see such a flop.
+     - serious
+     - The offset is carried in the captured size bit, so no register is added and every flop stays in a chain.
+     - reset_fabric run, scan shift check (R13)
+   * - P4
+     - The DRC draws favour windows with more wire, so the same seeds pick nearly the same windows on the changed layout, and several logic windows near the AHB pins were never drawn on release 1.1.
+     - lesser
+     - The ECO stage lists the windows that the changed nets cross. Draws run on a copy of the signed-off layout, with its digests, until every listed window is covered or two draws in a row add none of them.
+     - DRC draw table of run R13
+   * - P5
+     - The router rips up neighbours and clock trunks on an ECO, and ``frozen``'s clock tree item keeps cells, places and sinks, not wires.
+     - serious
+     - The changed nets are routed in a scratch copy in which every other net is held as special wiring, and spliced back. The ECO stage stops unless every other net's wiring, the clock nets' included, equals the base line for line. ``frozen`` names every layer above M5.
+     - ECO stage, ``frozen`` (R13)
+   * - P6
+     - Once the final netlist reads 0x12, the revision check's bad input of a wrongly claimed 0x12 becomes a correct claim.
+     - lesser
+     - The bad input claims 0x11, which is wrong for release 1.2, and the base netlist is read for 0x11 on its own.
+     - ``make test-back-checks`` (R13)

@@ -341,10 +341,12 @@ Revision ties
 
 Each bit of the revision field of ID (*Dapitan-PFE Interface*, section Block identity) has a high and a low tie, ``u_ahb_regs.u_revision.bitI_tie_hi`` and ``u_ahb_regs.u_revision.bitI_tie_lo``, of which only one drives a load.
 Release 1.1 reads revision 0x11, so bits 0 and 4 use their high ties and the other bits their low ties.
+Release 1.2 moves bit 0 to its low tie and bit 1 to its high tie, and reads 0x12.
 The spare stage places the open tie on a site that abuts the driving one, in the same row or in the row above or below, and fixes both with dont_touch.
 A metal change sets a bit by moving its net from one tie to the other.
 The stage stops when any of the 16 ties is missing or when a bit has not exactly one tie that drives a load.
-The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460011 and 0x504600EE.
+The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460012 and 0x504600ED.
+It reads the base layers' netlist too, for 0x50460011 and 0x504600EE.
 
 Using a spare in an ECO
 =======================
@@ -361,6 +363,54 @@ A spare is free while its output has no net.
 The ECO clears dont_touch on the spare and on its cluster's tie net, moves the inputs that it needs from the tie net to the new nets, and connects the output.
 Inputs that the fix does not use stay on the tie net.
 The timer lists the spare flops' clock pins as unclocked register pins when ``pfe.v`` is read with the constraints, and the SoC's timing of the flat netlist sees the same warning until an ECO wires a spare.
+
+Metal change of release 1.2
+===========================
+
+Release 1.2 is built on the base layers of release 1.1, all layers but the metal that the change routes.
+``make`` takes commit 35ad37d from the repository's history, builds its layout with that commit's own flow in ``build/base_1_1``, and stops unless the final DEF and netlist match the digests in ``flow/base_release_1_1.sha256``.
+The stage ``5_5_eco`` (``flow/metal_eco.py``) then applies the patch list ``flow/eco_release_1_2.toml`` to the base's routed layout.
+
+The patch takes five spares and moves two revision ties.
+The port buffer of ``hsize[0]`` leaves net ``net1598`` for a spare inverter, a spare NOR2 joins the two offset bits behind their spare buffers, and a spare NAND2 of the two drives ``net1598``, which feeds the size decision and the captured size.
+Each spare is the free one of its kind nearest the mean place of the pins that it serves, taken in the order of the list.
+No cell is added, removed, resized or moved.
+
+The 13 changed nets are routed on M2 to M5 in a scratch copy of the layout in which every other net is held as special wiring, so that the router cannot move them, and their wiring is then spliced into the patched DEF.
+The stage stops unless cells, pins, supply wiring and every other net, the clock nets included, are the base's line for line, and unless the base's ties read revision 0x11 and the moved ones 0x12.
+``build/pfe/5_5_eco.txt`` lists the spares taken, the changed nets with their layers and wire length, and the DRC windows that their wiring crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 16 40
+
+   * - Kind
+     - Used by release 1.2
+     - Left
+     - Use
+   * - ``buffer``
+     - 2 (cluster 12)
+     - 64
+     - port buffers of ``haddr[1]`` and ``haddr[0]``
+   * - ``inverter``
+     - 1 (cluster 12)
+     - 65
+     - ``hsize[0]`` inverted
+   * - ``nor2``
+     - 1 (cluster 12)
+     - 65
+     - neither offset bit set
+   * - ``nand2``
+     - 1 (cluster 12)
+     - 65
+     - size bit 0, into ``net1598``
+   * - every other kind
+     - none
+     - 33 each
+     -
+
+Cluster 12 lies about 37 um below the north edge, so the offset ports reach their buffers over about 60 um of M4 and M5.
+The paths through the patch have over 650 ps of setup slack at SS, since the AHB inputs have 1.4 ns of the 2.5 ns ``hclk`` cycle.
 
 Placement in the SoC
 ====================

@@ -326,8 +326,17 @@ Each one was seen to fail on a bad input.
      - no cell, pin or signal wire on M1 to M7 inside the southwest keep-out
      - a cell moved into the keep-out
    * - ``checks/revision_eco.py``
-     - ID read from the final netlist gives 0x50460011 as built and 0x504600EE with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read
-     - a wrongly claimed revision (0x12), and a netlist with one revision tie removed
+     - ID read from the final netlist gives 0x50460012 as built and 0x504600ED with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the base layers' netlist gives 0x50460011 and 0x504600EE
+     - a claim of revision 0x11 for the final netlist, and a netlist with one revision tie removed
+   * - base digest (``flow/back.mk``)
+     - the rebuilt final DEF and netlist of release 1.1 match ``flow/base_release_1_1.sha256``
+     - a base DEF with one spare moved
+   * - ``flow/metal_eco.py``
+     - every spare of the patch is free and of its kind, the base's ties read the patch's base revision and the moves its new one, and the result equals the base line for line outside the changed nets
+     - a patch asking for a spare kind that the base lacks, and a tie move onto a tie that already drives the bit
+   * - ``checks/eco_paths.tcl``
+     - worst setup at SS and hold at FF through each net that the metal change routed, none negative
+     - a patch net that is not in the final netlist
    * - ``checks/views_check.py``
      - every port alike in the LEF, both timing models and both SDC files, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing (*Dapitan-PFE Integration Notes*, section Checks of the views)
      - seven doctored copies of the views (``tests/test_views_check.py``)

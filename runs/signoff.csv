@@ -6,11 +6,11 @@ pfe,core_area_um2,26905.6
 pfe,die_area_um2,27626.4
 pfe,excepted_endpoints,1298
 pfe,exceptions,16
-pfe,hold_slack_ns,0.008507
+pfe,hold_slack_ns,0.008897
 pfe,max_delays_ns,0.9
 pfe,period_ns,0.909
-pfe,power_mw,37.8956
+pfe,power_mw,37.8957
 pfe,setup_slack_ns,0.037368
-pfe,synth_cells,35402
+pfe,synth_cells,35385
 pfe,timed_endpoints,44352
-pfe,wire_length_um,273868
+pfe,wire_length_um,274085
