@@ -212,5 +212,5 @@ test-back-checks: $(FINAL).odb $(VIEWS)/pfe_ff.lib
 	  --work $(BAD)/eco_no_spare --out $(BAD)/eco_no_spare.def --report $(BAD)/eco_no_spare.txt --pnr false 2>&1 | grep 'no free spare of kind nor3'
 	sed '0,/to = "lo"/s//to = "hi"/' $(ECO_PATCH) > $(BAD)/eco_tie_held.toml
 	python3 flow/metal_eco.py --patch $(BAD)/eco_tie_held.toml --base-def $(BASE_FINAL).def --lef $(CELL_LEFS_AND_MACROS) \
-	  --work $(BAD)/eco_tie_held --out $(BAD)/eco_tie_held.def --report $(BAD)/eco_tie_held.txt --pnr false 2>&1 | grep 'revision bit 0'
+	  --work $(BAD)/eco_tie_held --out $(BAD)/eco_tie_held.def --report $(BAD)/eco_tie_held.txt --pnr false 2>&1 | grep 'tie moves give revision 0x13, not 0x12'
 	@echo "test-back-checks: PASS every check failed on its bad input"
