@@ -3,7 +3,7 @@ Dapitan-PFE Integration Notes
 =============================
 
 The block is handed to SoC integration as a flat hard macro named ``pfe``.
-``make views`` writes every view into ``build/pfe/views`` from the routed layout, and ``make signoff`` rebuilds them from a clean checkout.
+``make views`` writes every view into ``build/pfe/views`` from the final layout of release 1.2 (release 1.1's base layers with the metal change), and ``make signoff`` rebuilds them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -29,17 +29,17 @@ The constraints of both modes derate the macros' timing by 10% at SS and FF.
 
 The timing models agree with the flat timing of the routed block when they are read with the block's own derates in force (5% on cells and nets, 10% on the macros), so the SoC's timing applies its usual derates to the block's arcs as well.
 Each model counts the block's clock tree into its arcs, so the SoC's timing adds no latency at the block's clock pins, while its clock tree builder takes the mean insertion delay of `Clocks and resets`_ as each pin's own delay to balance the block's registers with its own.
-The resets' maximum delay of 0.9 ns ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted (R12 slack at SS: 555 ps flat, 691 ps in the model).
+The resets' maximum delay of 0.9 ns ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted (R13 slack at SS: 555 ps flat, 691 ps in the model).
 
 
 Checks of the views
 ===================
 
-``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R12, all passed):
+``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R13, all passed):
 
 - Each of the 354 ports of ``pfe.v`` is in ``pfe.lef``, both timing models and the SDC of both modes, with the same direction and width, and each LEF pin lies on the edge given in `Pin map`_.
 - The SDC of each mode, read on ``pfe.v`` with ``pfe.spef`` at SS and at FF, gives no message and leaves no endpoint unconstrained.
-- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints. The largest difference in run R12 was 0.6 ps. The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
+- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints. The largest difference in run R13 was 1.2 ps (AHB inputs, setup at SS). The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
 
 The check was seen to fail on seven doctored copies of the views: a LEF pin dropped, a setup arc 50 ps late, a clock-to-output that counts the clock port's driver, the SS model given as the FF one, an SDC line that names a pin that does not exist, a scan output without its delay, and the parasitics missing.
 
@@ -51,7 +51,7 @@ Pin map
 
 Signal pins are 24 nm wide and 84 nm deep, on M4 along the west and east edges and on M5 along the north edge.
 The south edge has none.
-Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R12 gives them, unchanged since release 1.0.
+Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R13 gives them, unchanged since release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,8 @@ Positions are the pin centers in um from the block's lower left corner, as ``pfe
 Spare cells
 ===========
 
-The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all (run R12).
+The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all, placed in the base layers of release 1.1 (run R12).
+Release 1.2 uses five of them (`Metal change of release 1.2`_).
 They are 1.52% of the 36,997 standard cells placed before them and take 68.3 um2.
 With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.27% to 51.52%.
 The stage ``3_4_spares`` adds them after placement and before the clock tree, and the tree stage starts from its database.
@@ -424,7 +425,7 @@ It is left for the SoC's thermal and process monitor and its analog routing, whi
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``).
 The SoC grid must join every strap.
-The block's own static drop, fed over all its straps, is 1.24% on VDD and 1.23% on VSS at 37.90 mW (run R12).
+The block's own static drop, fed over all its straps, is 1.24% on VDD and 1.23% on VSS at 37.90 mW (run R13, as in R12).
 Of the 3% allowed per rail, the SoC's grid and bumps may therefore take up to 1.76%.
 
 
@@ -449,6 +450,7 @@ Clocks and resets
      - 76 to 80 ps, mean 78 ps
 
 The figures are those of the clock report of run R12, over every register and both gated and free branches.
+Release 1.2 moved no clock wire (the ECO stage compares every clock net's wiring with the base's), and the clock report of run R13 gives the same figures.
 The SRAM macros' clock pins lie between 184 and 231 ps at SS.
 
 The two clocks are asynchronous. Every crossing between them is synchronized inside the block and bounded by a maximum delay of 0.9 ns.

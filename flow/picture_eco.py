@@ -16,7 +16,6 @@ config = options.lefdef_config
 config.lef_files = lef_files.split()
 config.read_lef_with_def = False
 config.net_property_name = "net"
-config.instance_property_name = "inst"
 config.produce_special_routing = False
 layout = db.Layout()
 layout.read(def_file, options)
@@ -27,13 +26,12 @@ used_spares = set(spares.split())
 x1, y1, x2, y2 = (float(value) for value in area.split(","))
 window = db.DBox(x1, y1, x2, y2).to_itype(layout.dbu)
 
-# base wires in grey by layer, the patch's wires in red, cells as outlines
+# base wires in grey, the patch's wires in red, its spares and ties in blue
 picture = db.Layout()
 picture.dbu = layout.dbu
 cell = picture.create_cell("eco")
 base_layer = picture.layer(1, 0)
 patch_layer = picture.layer(2, 0)
-outline_layer = picture.layer(3, 0)
 spare_layer = picture.layer(4, 0)
 found = 0
 for info in layout.layer_infos():
@@ -51,12 +49,22 @@ for info in layout.layer_infos():
             else:
                 cell.shapes(base_layer).insert(box)
             shape_iter.next()
-for instance in top.each_inst():
-    box = instance.bbox()
-    if not box.overlaps(window):
-        continue
-    name = instance.property("inst")
-    cell.shapes(spare_layer if name in used_spares else outline_layer).insert(box)
+# The DEF reader keeps no instance names, so the spares' places come from the DEF's text.
+placed = {}
+with open(def_file) as stream:
+    for line in stream:
+        words = line.split()
+        if len(words) > 8 and words[0] == "-" and words[1] in used_spares:
+            at = words.index("(")
+            placed[words[1]] = (words[2], int(words[at + 1]), int(words[at + 2]))
+        elif line.startswith("END COMPONENTS"):
+            break
+missing_spares = used_spares - set(placed)
+if missing_spares:
+    sys.exit(f"picture_eco.py: {' '.join(sorted(missing_spares))} not in the DEF")
+for master, x, y in placed.values():
+    size = layout.cell(master).bbox()
+    cell.shapes(spare_layer).insert(db.Box(x, y, x + size.width(), y + size.height()))
 if not found:
     sys.exit("picture_eco.py: no wire of the patch's nets in the area")
 
@@ -66,7 +74,7 @@ view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 view.max_hier()
 view.add_missing_layers()
-colours = {base_layer: (0xd8d8d8, 1, 1), outline_layer: (0xe8e8e8, 1, 1), spare_layer: (0x1f5fbf, 3, 0),
+colours = {base_layer: (0xd8d8d8, 1, 1), spare_layer: (0x1f5fbf, 3, 0),
            patch_layer: (0xd01010, 2, 0)}
 node = view.begin_layers()
 while not node.at_end():

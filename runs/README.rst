@@ -125,3 +125,12 @@ in the file named in its first column.
      - 0
      - 0 markers
      - 6,985 um2 cells
+   * - ``r13_release``
+     - 5e9e8e8
+     - release 1.2, metal change on the base of 1.1, DRC draws
+     - +37.4 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0 markers
+     - 6,985 um2 cells
