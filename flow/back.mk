@@ -29,8 +29,8 @@ BASE_REVISION := 0x11
 $(BASE_DIR)/src/Makefile:
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
 	  { test "$$(git rev-parse --is-shallow-repository 2>/dev/null)" = true && git fetch --quiet origin $(BASE_COMMIT); } || true
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: release 1.1 (commit $(BASE_COMMIT)) is not in this \
-	  checkout's history, so its base layers cannot be rebuilt and nothing is built in their place; clone with history"; exit 1; }
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: release 1.1 (commit $(BASE_COMMIT)) is not in this" \
+	  "checkout's history, so its base layers cannot be rebuilt and nothing is built in their place; clone with history"; exit 1; }
 	rm -rf $(BASE_DIR)/src
 	mkdir -p $(BASE_DIR)/src
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src

@@ -14,10 +14,20 @@ build first failed at its last bad input, because the expected message was stale
 had gained the revision check of cbee449, which fails that input first). Commit ea224ae fixed the
 grep, and the target then passed on the same build with every check failing on its bad input.
 
+The digest in ``flow/base_release_1_1.sha256`` was taken from a rebuild of commit 35ad37d in the
+working build of this session, whose ``slack`` and ``placement`` checks gave R12's recorded
+figures (setup +37.368 ps, hold +8.507 ps, 6,985.4 um2 of cells). This run's rebuild of the base
+matched it.
+
+A shallow clone (``git clone --depth 1``) fetched commit 35ad37d from its origin and extracted it,
+and a copy of the tree without history stopped at the base with its message and built nothing.
+
 ``runs/signoff.csv`` was rewritten by ``signoff run --record`` (bench, size, placement, routing,
 power, slack, sdc, constrained, exceptions) on the build of commit cbee449, whose final DEF and
 netlist are those of this run byte for byte. The hold figure had moved by 4.6%, outside the
-record's 2%. This run's record check compared against those figures and passed.
+record's 2%. This run's record check compared against those figures and passed, and ``signoff run --record``
+with the same groups on this run's build afterwards wrote the same values, leaving the file
+unchanged.
 
 .. code-block:: text
 
