@@ -174,6 +174,11 @@ own rules (0 violations on the changed nets) and the sign-off's routing check co
 not the KLayout deck. Draws of seeds 1 to 4 on an earlier build with the same final DEF (its
 GDS streamed in another session, so its digest differs) covered the same 132 windows with no marker.
 
+As a probe, ``equiv`` was run with the base layers' DEF in place of the final one, against the same
+resynthesized RTL, in a scratch copy of the project. It failed, with 42 of 10,415 registers'
+next states differing (``capture_size[0]`` and the read data registers among them), so the
+equivalence of the final netlist rests on the metal change and not on the base alone.
+
 What went unchecked
 -------------------
 
