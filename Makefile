@@ -14,10 +14,11 @@ STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci ci-shipped clean FORCE
+.PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
+  ci-shipped clean FORCE
 .DELETE_ON_ERROR:
 
-all: ci-flow
+all: final eco-final
 
 # A stage runs again when the content of its inputs changes, not their dates: each stage has a
 # stamp holding the checksums of its inputs, rewritten only when they differ.
@@ -93,28 +94,30 @@ early: $(PLACED).odb
 
 ci-flow: $(PLACED).odb check-floorplan
 
-# reference model's own tests
-model-test:
+# reference model's own tests, of the frozen design and of the patched copy
+model-test: eco-src
 	python3 -m pytest -q model
+	python3 -m pytest -q -p no:cacheprovider $(SHIP_SRC)/model
 
-# sign-off of the RTL and its bench, with mutants
-signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_rtl
+# sign-off of the RTL and its bench: the frozen design's, and the shipped one's with coverage and mutants
+signoff-rtl: eco-src
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_rtl
+	signoff run $(SHIP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SHIP)/signoff_rtl
 
 # continuous integration
-# The layout as shipped is release 1.1's base layers, rebuilt from their commit and held to their
-# digest, with the metal change on them: its stage, the ID read from both netlists, the paths
-# through the patch and the frozen layers. The flow from rtl/ through placement, its equivalence
-# and early sign-off are checks of a future base-layer build only.
+# The frozen design is built from rtl/ through its placement, with its floorplan, scan, equivalence
+# and early sign-off checks, and to its final database, held to release 1.1's digest. The shipped
+# layout is the metal change on it: the patch step, the change's stage, the ID read from both
+# netlists, the paths through the patch and the frozen layers.
 ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-shipped
 
-ci-shipped: final
-	$(MAKE) --no-print-directory revision-eco revision-base eco-paths
-	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff_frozen
+ci-shipped: eco-final
+	$(MAKE) --no-print-directory revision-eco revision-frozen eco-paths
+	signoff run $(SHIP_CONFIG) --only frozen --out $(SHIP)/signoff_frozen
 
 include flow/back.mk
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(SHIP)
 
 FORCE:

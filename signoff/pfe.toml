@@ -7,13 +7,6 @@ synth = "build/pfe/1_synth.v"
 def = "build/pfe/6_final.def"
 gds = "build/pfe/6_final.gds"
 
-# release 1.2 is a metal change on release 1.1's base layers, which its own commit rebuilds
-[frozen]
-start = "build/base_1_1/src/build/pfe/6_final.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the patch routes on M1 to M5 alone, with spare cells and the revision ties, and moves no cell"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pfe_func.sdc"]
@@ -37,6 +30,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
 # unread inputs
+[[allow]]
+what = "unread_input"
+names = ["haddr[1]", "haddr[0]"]
+reason = "only 32-bit word accesses are served, which AHB-Lite aligns to four bytes, so the byte offset in the word is never read"
+
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
