@@ -277,3 +277,52 @@ The plan of the change was then read against the released layout, its flow and t
      - lesser
      - The bad input claims 0x11, which is wrong for release 1.2, and the base netlist is read for 0x11 on its own.
      - ``make test-back-checks`` (R13)
+
+Release 1.2.1 plan
+==================
+
+Release 1.2.1 re-cuts release 1.2 in the form in which a block keeps an ECO, with the same layout.
+Row F1 is the finding that asked for it.
+The plan was then read against the project as released at 1.2 and the sign-off's rules, and rows Q1 to Q5 give what that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A copy of the tree without its history (an export or a tarball) cannot build the shipped layout, because release 1.1's base layers exist only as commit 35ad37d. The RTL in ``rtl/`` is release 1.2's and has no routed or signed-off layout of its own, and the change has no sign-off configuration apart from the frozen design's.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, the constraints and the flow through the final database are release 1.1's, and ``make`` builds that frozen design in ``build/pfe`` and holds it to ``flow/base_release_1_1.sha256``. Release 1.2's RTL, testbench and model are patches in ``eco/`` applied to a copy in ``build/pfe_1_2/src``, and the metal change runs on the frozen design's final database into ``build/pfe_1_2``. ``signoff/pfe.toml`` signs off the frozen design and ``signoff/pfe_1_2.toml`` the change, with the same limits and a ``frozen`` table.
+     - export of the tree without ``.git`` built to the final DEF and netlist of R13; both sign-offs of the clean-checkout run (R14)
+   * - Q1
+     - The change's testbench opens ``tests/cases/RUN/host.hex`` from the project's root, and the frozen cases there hold no ``host.hex``, so every run of the patched testbench stops with no case file.
+     - serious
+     - The patched testbench takes its case folder from ``+cases``, which the change's design file gives each run, pointing at the cases that the patched generator writes into the copy.
+     - the change's bench in ``make ci``; one run seen to fail with the folder missing in ``make test-back-checks`` (R14)
+   * - Q2
+     - A new configuration has no rows in ``runs/signoff.csv``, so its first sign-off and its ``--release`` fail the record check, and CI cannot record.
+     - serious
+     - Both configurations are recorded on a build with the release's final DEF and netlist, the file is committed, and only then are the clean run and the release runs made.
+     - record items of both sign-offs (R14)
+   * - Q3
+     - With coverage and mutants run on the frozen configuration only, a weakened check of unaligned transfers in the patched testbench would leave a mutant of the new term alive and the new branch uncovered while CI passes.
+     - serious
+     - Coverage and mutants run on the change's configuration, the shipped RTL, and the frozen configuration gets lock, design and bench in CI.
+     - coverage and mutant items of the change's sign-off (R14)
+   * - Q4
+     - The views, their read-back, the loop and clock reports, the Vt share, keep-out, scan shift, four-state simulation and the pictures would read ``build/pfe``, which now holds the frozen design, and ``make views`` would hand an integrator ID 0x50460011 and the old AHB rule.
+     - serious
+     - All of them read the shipped layout in ``build/pfe_1_2``, a folder apart from the timing repair's ``build/pfe_eco``, and the integration notes name it.
+     - view read-back and both ID reads in the clean-checkout run (R14)
+   * - Q5
+     - GNU patch applies a hunk with up to two lines of changed context and exits 0, so an edit beside an ECO hunk in the testbench or model would yield a testbench of neither release and the build would go on.
+     - serious
+     - Each patch is applied with ``--fuzz=0`` to a fresh copy, and the step stops on fuzz, an offset, a reject or any other message.
+     - patch step's bad input (a changed outer context line) in ``make test-back-checks`` (R14)
+
+The goal on rerouted nets is R13's 11, not the 13 changed nets, because two of them have no wiring.

@@ -3,7 +3,8 @@ Dapitan-PFE Integration Notes
 =============================
 
 The block is handed to SoC integration as a flat hard macro named ``pfe``.
-``make views`` writes every view into ``build/pfe/views`` from the final layout of release 1.2 (release 1.1's base layers with the metal change), and ``make signoff`` rebuilds them from a clean checkout.
+``make views`` writes every view into ``build/pfe_1_2/views`` from the shipped layout, the metal change of release 1.2 on the frozen design of release 1.1, and ``make signoff`` rebuilds them from a clean checkout.
+``build/pfe`` holds the frozen design, whose views are not handed off.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +370,9 @@ Metal change of release 1.2
 ===========================
 
 Release 1.2 is built on the base layers of release 1.1, all layers but the metal that the change routes.
-``make`` takes commit 35ad37d from the repository's history, builds its layout with that commit's own flow in ``build/base_1_1``, and stops unless the final DEF and netlist match the digests in ``flow/base_release_1_1.sha256``.
-The stage ``5_5_eco`` (``flow/metal_eco.py``) then applies the patch list ``flow/eco_release_1_2.toml`` to the base's routed layout.
+The tree holds release 1.1 as the frozen design: ``make`` builds its layout from ``rtl/`` in ``build/pfe`` and stops unless the final DEF and netlist match the digests in ``flow/base_release_1_1.sha256``.
+The stage ``5_5_eco`` (``flow/metal_eco.py``) then applies the edit list ``eco/metal_edits.toml`` to that final layout and writes the shipped layout into ``build/pfe_1_2``.
+The RTL, testbench and model of release 1.2 are patches in ``eco/``, which ``flow/eco_patch.py`` applies to a copy of the frozen sources in ``build/pfe_1_2/src``.
 
 The patch takes five spares and moves two revision ties.
 The port buffer of ``hsize[0]`` leaves net ``net1598`` for a spare inverter, a spare NOR2 joins the two offset bits behind their spare buffers, and a spare NAND2 of the two drives ``net1598``, which feeds the size decision and the captured size.
@@ -379,7 +381,7 @@ No cell is added, removed, resized or moved.
 
 The 13 changed nets are routed on M2 to M5 in a scratch copy of the layout in which every other net is held as special wiring, so that the router cannot move them, and their wiring is then spliced into the patched DEF.
 The stage stops unless cells, pins, supply wiring and every other net, the clock nets included, are the base's line for line, and unless the base's ties read revision 0x11 and the moved ones 0x12.
-``build/pfe/5_5_eco.txt`` lists the spares taken, the changed nets with their layers and wire length, and the DRC windows that their wiring crosses.
+``build/pfe_1_2/5_5_eco.txt`` lists the spares taken, the changed nets with their layers and wire length, and the DRC windows that their wiring crosses.
 
 .. list-table::
    :header-rows: 1

@@ -325,9 +325,10 @@ AHB-Lite subordinate
 
 A transfer is an address phase at an ``hclk`` edge with ``hsel`` = 1, ``htrans[1]`` = 1 and ``hready`` = 1.
 Only aligned 32-bit word transfers are supported.
-A transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than 0, gets ERROR and changes nothing.
+A transfer with ``hsize`` other than 3'b010 gets ERROR and changes nothing.
+From revision 1.2 (ID 0x5046_0012), a word transfer with ``haddr[1:0]`` other than 0 gets ERROR and changes nothing too.
 This holds at every address, the weight window included, in every state, and for a transfer held from the first cycle after a fabric reset (see `First cycle after a reset`_).
-Release 1.1 does not decode ``haddr[1:0]`` and serves an unaligned word transfer at the aligned word.
+Revision 1.1 does not decode ``haddr[1:0]`` and serves an unaligned word transfer at the aligned word.
 OKAY is given after zero or more wait states, during which ``hreadyout`` is 0 and ``hresp`` is 0.
 ERROR takes two cycles, the first with ``hresp`` = 1 and ``hreadyout`` = 0 and the second with ``hresp`` = 1 and ``hreadyout`` = 1.
 A transfer that gets ERROR changes no register and no memory word.

@@ -13,6 +13,30 @@ The testbench (``tb/pfe_tb.sv``) drives the point port, the feature port and an 
 The two clocks run at 909 ps and 2.5 ns with a phase that the seed moves.
 Each run compares every output beat (data, TUSER and last) in order with the model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+Two configurations are verified, each with its own testbench and cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Configuration
+     - RTL
+     - Testbench and cases
+     - Checks in ``make ci``
+   * - ``signoff/pfe.toml``, the frozen design (revision 1.1)
+     - ``rtl/``
+     - ``tb/pfe_tb.sv`` with ``tests/cases``, model ``model/``
+     - lock, design, bench
+   * - ``signoff/pfe_1_2.toml``, the shipped change (revision 1.2)
+     - ``build/pfe_1_2/src/rtl``, patched by ``eco/rtl.patch``
+     - ``build/pfe_1_2/src/tb/pfe_tb.sv`` (``eco/tb.patch``) with the cases that the patched generator writes into ``build/pfe_1_2/src/tests/cases``, given by ``+cases`` in every run
+     - lock, design, bench, coverage, mutants
+
+``make signoff`` runs the whole sign-off of both, and ``make model-test`` runs the model's tests on the frozen model and on the patched copy.
+The runs below are those of the shipped testbench.
+The frozen testbench has the same runs without the unaligned transfers and the host transfers of the case files, and expects ID 0x5046_0011.
+The patched testbench stops every run with ``no case files`` when its case folder is missing or holds no ``host.hex``, as the frozen ``tests/cases`` does.
+
 
 Runs
 ====
