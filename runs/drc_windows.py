@@ -7,39 +7,49 @@ counts the listed windows that each draw covered."""
 
 import argparse
 import json
-import math
 import sys
 from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
+import numpy
 
 COLUMNS = 20
 ROWS = 15
-WINDOW_LIMIT_UM = 11.5
+CUT_MARGIN_UM = 0.6
 
 
 def window_tile(path, die_width, die_height):
-    """The tile of the die that a window's GDS holds: the one that most of the layers clipped by the cut centre on."""
+    """The tile of the die that a window's GDS holds: the one whose box, grown by the cut's margin,
+    the most shapes touch. A window with no cells of its own also holds the nearest tap that the
+    sign-off adds, so the tile of the small shapes alone can name the tap's tile instead."""
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    votes = Counter()
+    boxes = []
     for index in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() > WINDOW_LIMIT_UM or box.height() > WINDOW_LIMIT_UM:
-            continue
-        column = math.floor(box.center().x / (die_width / COLUMNS))
-        row = math.floor(box.center().y / (die_height / ROWS))
-        votes[row * COLUMNS + column] += 1
-    if not votes:
-        raise SystemExit(f"{path}: no clipped layer tells the window")
-    (tile, count), *others = votes.most_common()
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+            boxes.append((box.left, box.bottom, box.right, box.top))
+            shapes.next()
+    if not boxes:
+        raise SystemExit(f"{path}: no shapes")
+    boxes = numpy.array(boxes)
+    width = die_width / COLUMNS
+    height = die_height / ROWS
+    counts = {}
+    for row in range(ROWS):
+        for column in range(COLUMNS):
+            left = column * width - CUT_MARGIN_UM
+            right = (column + 1) * width + CUT_MARGIN_UM
+            bottom = row * height - CUT_MARGIN_UM
+            upper = (row + 1) * height + CUT_MARGIN_UM
+            touching = ((boxes[:, 0] <= right) & (boxes[:, 2] >= left) & (boxes[:, 1] <= upper) & (boxes[:, 3] >= bottom))
+            counts[row * COLUMNS + column] = int(touching.sum())
+    (tile, count), *others = Counter(counts).most_common()
     if others and others[0][1] == count:
-        raise SystemExit(f"{path}: the clipped layers split between tiles {tile} and {others[0][0]}")
+        raise SystemExit(f"{path}: as many shapes touch tiles {tile} and {others[0][0]}")
     return tile
 
 
