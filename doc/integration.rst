@@ -424,6 +424,9 @@ The AHB-Lite pins, both clocks, both resets and the scan pins lie on the north e
 
 An 18 x 18 um square at the southwest corner of the block holds no rows, cells, macros, pins or block signal wires on M1 to M7.
 It is left for the SoC's thermal and process monitor and its analog routing, which the SoC brings in above or beside the block.
+Three VDD via stacks of the M9 straps land on the rail of the first row above it (y = 18.090 um), and their M5, M6 and M7 pads reach down to y = 18.063 um at x = 4.54 to 4.94, 9.94 to 10.34 and 15.34 to 15.74 um.
+SoC metal on M5 to M7 inside the keep-out must therefore end at y = 17.991 um or lower beside those pads, 72 nm from them, and not at the keep-out's edge.
+The block's LEF obstructs its whole outline on every layer, the keep-out included, so a router that reads it does not see this.
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``).
 The SoC grid must join every strap.

@@ -148,8 +148,9 @@ A change of the RTL or of the testbench can move the start that a seed gives, so
 Results
 =======
 
-All figures are from run R13, the sign-off of release 1.2 on commit 5e9e8e8, with the unaligned-transfer cases of the csr, random and reset_fabric runs.
-Run R12 (release 1.1) gave the same figures, and run R11 on commit c7818d7 the same mutant figures, with 991 of 993 lines and 443 of 449 branches before the ID register and the new reset bypass.
+All figures are from run R14, the sign-off of both configurations on commit 017d82e, and are those of the shipped testbench on the patched RTL, with the unaligned-transfer cases of the csr, random and reset_fabric runs.
+The frozen design's testbench on ``rtl/`` gave the same figures in the same run, as in R12, and R13 gave them for release 1.2.
+Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines and 443 of 449 branches before the ID register and the new reset bypass.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ Run R12 (release 1.1) gave the same figures, and run R11 on commit c7818d7 the s
      - 14 of 20
 
 The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
-The five branches left uncovered (run R13, as in R12) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
+The five branches left uncovered (run R14, as in R12 and R13) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
 
 Mutants that survive
 ====================
