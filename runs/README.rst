@@ -134,3 +134,12 @@ in the file named in its first column.
      - 0
      - 0 markers
      - 6,985 um2 cells
+   * - ``r14_release``
+     - 017d82e
+     - release 1.2.1, release 1.2 kept as an ECO on the frozen design, both sign-offs
+     - +37.4 ps
+     - 0
+     - +8.9 ps (frozen +8.5 ps)
+     - 0
+     - 0 markers
+     - 6,985 um2 cells
