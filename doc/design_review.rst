@@ -250,12 +250,12 @@ The plan of the change was then read against the released layout, its flow and t
    * - P1
      - A patch copied from a fresh synthesis does not fit the base. The base netlist has been scan-swapped, buffered and repaired, and ``haddr[1:0]`` have no cell in it, so a diff against a fresh synthesis spans the whole decision logic in cells that the spares lack.
      - serious
-     - The patch is a short list of edits written by hand at one net (``flow/eco_release_1_2.toml``), each spare found by query as the nearest free one of its kind, with spare buffers on ``haddr[1:0]``. The fresh synthesis is only the reference for ``equiv``.
+     - The patch is a short list of edits written by hand at one net (``eco/metal_edits.toml``, under ``flow/`` at release 1.2), each spare found by query as the nearest free one of its kind, with spare buffers on ``haddr[1:0]``. The fresh synthesis is only the reference for ``equiv``.
      - ``equiv`` and ``rtl`` of the final netlist, gate simulation of the new testbench (R13)
    * - P2
      - The base cannot be rebuilt, or is rebuilt different, and CI checks a layout that does not ship, since ``make ci`` places the new RTL from scratch.
      - serious
-     - The base is built by the flow of commit 35ad37d, taken from the history, and held to the committed digest of its final DEF and netlist. The flow stops when the commit is missing or the digest differs. ``make ci`` builds the base and the change and checks both, and the README says which of its checks concern only a future base-layer build.
+     - The base is built by the flow of commit 35ad37d, taken from the history, and held to the committed digest of its final DEF and netlist. The flow stops when the commit is missing or the digest differs. ``make ci`` builds the base and the change and checks both, and the README says which of its checks concern only a future base-layer build. Release 1.2.1 builds the base from the tree instead (row F1).
      - digest check in the clean-checkout run (R13)
    * - P3
      - An unaligned transfer in the first cycle after ``hresetn`` rises is held and decided from the captured address, which has no offset bits, so the fix seems to need a new flop. Spare flops are not scan flops, and neither the scan check nor the clock report would see such a flop.
