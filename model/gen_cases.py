@@ -9,11 +9,24 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pfe_model import (  # noqa: E402
+    ACCEPTED,
+    CTRL,
+    ERROR,
+    ID,
+    LATE,
+    MASK,
+    MASKED,
+    OUTPUT,
+    SHIFT,
+    SIZE_WORD,
+    STATUS,
     AmbiguousTiming,
     Config,
     Encoder,
+    Registers,
     WeightMemory,
     encode_point,
+    weight_address,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -199,6 +212,7 @@ class RunBuilder:
         self.points = []
         self.beats = []
         self.outputs = 0
+        self.host = []
 
     def segment(self, stream, config, weight_set, flags=0, action=ACTION_NONE, arg0=0, arg1=0,
                 ready=READY_ALWAYS):
@@ -263,6 +277,26 @@ class RunBuilder:
             for data, user, last in self.beats:
                 value = data | (user << 128) | (last << 160)
                 handle.write(f"{value:042x}\n")
+        with open(os.path.join(folder, "host.hex"), "w") as handle:
+            handle.write(HEADER)
+            handle.write(pack32([len(self.host), 0, 0, 0x5046_4531]) + "\n")
+            for record in self.host:
+                handle.write(pack32(record) + "\n")
+
+    def unaligned_transfers(self, rng, count):
+        """Unaligned word transfers that go out ahead of the segment added next."""
+        registers = Registers()
+        for _ in range(count):
+            if rng.random() < 0.4:
+                base = weight_address(rng.randrange(64), rng.choice([rng.randrange(7), 7]))
+            else:
+                base = rng.choice(UNALIGNED_TARGETS)
+            address = base | rng.randrange(1, 4)
+            write = rng.randrange(2)
+            data = rng.getrandbits(32)
+            response, _ = registers.transfer(write, address, data)
+            self.host.append([len(self.segments), address, write, data, SIZE_WORD,
+                              int(response == ERROR)])
 
 
 def pack32(values):
@@ -281,6 +315,9 @@ def write_weights(root):
 
 
 MAIN = Config(range_shift=3, intensity_shift=1, requant_shift=20, mask=0xF)
+
+UNALIGNED_TARGETS = (CTRL, SHIFT, MASK, STATUS, ACCEPTED, MASKED, LATE, OUTPUT, ID, 0x024, 0x3A4,
+                     0x7FC)
 
 
 # runs
@@ -754,8 +791,10 @@ def run_reset_both():
 
 def run_csr():
     rng = random.Random(1111)
+    host_rng = random.Random(1112)
     run = RunBuilder("csr")
     for mask in (0x1, 0xA, 0x0, 0xF):
+        run.unaligned_transfers(host_rng, 3)
         stream = frame(rng, rng.randrange(65536), 3, density=0.1, dual=0.5, zero=0.2)
         run.segment(stream, Config(3, 1, 20, mask=mask), SET_MAIN, flags=CHECK_COUNTERS)
     return run
@@ -763,8 +802,10 @@ def run_csr():
 
 def run_random():
     rng = random.Random(1212)
+    host_rng = random.Random(1213)
     run = RunBuilder("random")
     for index in range(10):
+        run.unaligned_transfers(host_rng, 3)
         config = Config(
             range_shift=rng.choice([0, 1, 3, 5, 8, 15]),
             intensity_shift=rng.choice([0, 1, 2, 7, 15]),

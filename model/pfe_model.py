@@ -368,10 +368,89 @@ LATE = 0x018
 OUTPUT = 0x01C
 ID = 0x020
 PART_NUMBER = 0x5046
-REVISION = 0x11
+REVISION = 0x13
 ID_VALUE = PART_NUMBER << 16 | REVISION
 WEIGHT_BASE = 0x800
+SIZE_WORD = 0b010
+
+OKAY = "OKAY"
+ERROR = "ERROR"
 
 
 def weight_address(word, part):
     return WEIGHT_BASE | (word << 5) | (part << 2)
+
+
+class Registers:
+    """Fabric side of the register map, one transfer at a time.
+
+    The engine counts as idle whenever it is disabled, so the drain after a disable is not
+    modelled, and the counters are whatever the caller sets.
+    """
+
+    def __init__(self, weights=None):
+        self.enable = 0
+        self.config = Config()
+        self.memory = WeightMemory(weights)
+        self.staging = 0
+        self.counters = Counters()
+        self.compute_in_reset = False
+
+    def state(self):
+        return (self.enable, self.config.shift_register(), self.config.mask, self.staging,
+                tuple(self.memory.words), tuple(vars(self.counters).values()))
+
+    def transfer(self, write, address, data=0, size=SIZE_WORD):
+        """One AHB-Lite transfer; returns the response and the read data."""
+        if size != SIZE_WORD or address & 3:
+            return ERROR, 0
+        address &= 0xFFF
+        if address & WEIGHT_BASE:
+            return self._weight(write, address, data)
+        if write:
+            return self._write(address, data)
+        return self._read(address)
+
+    def _write(self, address, data):
+        if address == CTRL:
+            self.enable = data & 1
+        elif address in (SHIFT, MASK) and self.enable:
+            return ERROR, 0
+        elif address == SHIFT:
+            self.config.range_shift = data & 0xF
+            self.config.intensity_shift = (data >> 8) & 0xF
+            self.config.requant_shift = (data >> 16) & 0x1F
+        elif address == MASK:
+            self.config.mask = data & 0xF
+        return OKAY, 0
+
+    def _read(self, address):
+        counters = {ACCEPTED: "accepted", MASKED: "masked", LATE: "late", OUTPUT: "output"}
+        if address in counters:
+            if self.compute_in_reset:
+                return ERROR, 0
+            return OKAY, getattr(self.counters, counters[address]) & 0xFFFFFFFF
+        if address == STATUS:
+            idle = not self.enable and not self.compute_in_reset
+            running = self.enable and not self.compute_in_reset
+            return OKAY, int(idle) | int(running) << 1 | int(self.compute_in_reset) << 2
+        values = {
+            CTRL: self.enable,
+            SHIFT: self.config.shift_register(),
+            MASK: self.config.mask,
+            ID: ID_VALUE,
+        }
+        return OKAY, values.get(address, 0)
+
+    def _weight(self, write, address, data):
+        if self.enable or self.compute_in_reset:
+            return ERROR, 0
+        word = (address >> 5) & 0x3F
+        part = (address >> 2) & 0x7
+        if not write:
+            return OKAY, (self.memory.words[word] >> (32 * part)) & 0xFFFFFFFF
+        self.staging &= ~(0xFFFFFFFF << (32 * part))
+        self.staging |= (data & 0xFFFFFFFF) << (32 * part)
+        if part == 7:
+            self.memory.words[word] = self.staging
+        return OKAY, 0

@@ -6,9 +6,19 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pfe_model import (  # noqa: E402
+    ACCEPTED,
+    CTRL,
+    ERROR,
+    ID,
+    LATE,
+    MASK,
+    OKAY,
+    SHIFT,
+    STATUS,
     AmbiguousTiming,
     Config,
     Encoder,
+    Registers,
     WeightMemory,
     column_from_beats,
     encode_point,
@@ -16,6 +26,7 @@ from pfe_model import (  # noqa: E402
     requantize,
     rne_shift,
     sat8,
+    weight_address,
 )
 
 
@@ -233,3 +244,58 @@ def test_jump_fixes_the_tail():
     assert encoder.tail_known == 1042 + 32766
     encoder.push(encode_point(100, 1, 0, 1042 + 32769))
     assert encoder.tail_known is None
+
+
+# register map
+
+def test_id_reads_release_1_2():
+    assert Registers().transfer(False, ID) == (OKAY, 0x50460013)
+
+
+def test_other_sizes_are_refused():
+    registers = Registers()
+    for size in (0, 1, 3, 4, 5, 6, 7):
+        assert registers.transfer(True, CTRL, 1, size) == (ERROR, 0)
+    assert registers.transfer(False, CTRL) == (OKAY, 0)
+
+
+@pytest.mark.parametrize("address", [
+    CTRL, SHIFT, MASK, STATUS, ACCEPTED, LATE, ID, 0x024, 0x7FC,
+    weight_address(5, 0), weight_address(5, 3), weight_address(63, 7),
+])
+@pytest.mark.parametrize("offset", [1, 2, 3])
+@pytest.mark.parametrize("write", [False, True])
+def test_unaligned_transfer_is_refused(address, offset, write):
+    registers = Registers(list(range(64)))
+    registers.counters.late = 7
+    before = registers.state()
+    assert registers.transfer(write, address | offset, 0xFFFFFFFF) == (ERROR, 0)
+    assert registers.state() == before
+    assert registers.transfer(write, address, 0xFFFFFFFF)[0] == OKAY
+
+
+def test_unaligned_part_seven_does_not_commit():
+    old = 0x1111 << 200
+    new = sum((0xA0 + part) << (32 * part) for part in range(8))
+    registers = Registers([old] * 64)
+    for part in range(7):
+        assert registers.transfer(True, weight_address(9, part), 0xA0 + part)[0] == OKAY
+    for part in range(7):
+        assert registers.transfer(True, weight_address(9, part) | 1 + part % 3, 0)[0] == ERROR
+    assert registers.transfer(True, weight_address(9, 7) | 1, 0xA7)[0] == ERROR
+    assert registers.memory.words[9] == old
+    assert registers.transfer(True, weight_address(9, 7), 0xA7)[0] == OKAY
+    assert registers.memory.words[9] == new
+    assert registers.memory.words[8] == old
+
+
+def test_shift_and_mask_locked_while_enabled():
+    registers = Registers()
+    assert registers.transfer(True, SHIFT, 0x0012_0A05)[0] == OKAY
+    assert registers.transfer(True, CTRL, 1)[0] == OKAY
+    assert registers.transfer(True, MASK, 0x3)[0] == ERROR
+    assert registers.transfer(True, weight_address(0, 0), 0)[0] == ERROR
+    assert registers.transfer(True, CTRL | 2, 0)[0] == ERROR
+    assert registers.transfer(False, CTRL) == (OKAY, 1)
+    assert registers.transfer(False, SHIFT) == (OKAY, 0x0012_0A05)
+    assert registers.transfer(False, MASK) == (OKAY, 0xF)

@@ -32,11 +32,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # unread inputs
 [[allow]]
 what = "unread_input"
-names = ["haddr[1]", "haddr[0]"]
-reason = "only 32-bit word accesses are served, which AHB-Lite aligns to four bytes, so the byte offset in the word is never read"
-
-[[allow]]
-what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE or BUSY, and the subordinate treats NONSEQ and SEQ alike"
 
