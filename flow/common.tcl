@@ -27,6 +27,33 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 # The RVT buffer drives the ports in the constraints only, and the platform bars the smallest drives.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
 
+# clearance band along the keep-out's inner edges, in database units, from the figures that
+# flow/keepout_band.tcl read from the technology LEF into the build folder
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set keepout_cuts {V1 V2 V3 V4 V5 V6}
+
+proc keepout_band {name} {
+  if {![info exists ::keepout_band]} {
+    set figures $::build/keepout_band.tcl
+    if {![file exists $figures]} {
+      error "keepout_band: no $figures"
+    }
+    uplevel #0 [list source $figures]
+  }
+  if {![dict exists $::keepout_band $name]} {
+    error "keepout_band: no band for $name in $::build/keepout_band.tcl"
+  }
+  ord::microns_to_dbu [dict get $::keepout_band $name]
+}
+
+proc keepout_band_widest {} {
+  set widest 0
+  foreach layer [concat $::keepout_layers $::keepout_cuts] {
+    set widest [expr {max($widest, [keepout_band $layer])}]
+  }
+  return $widest
+}
+
 proc load_design {} {
   if {[info exists ::env(STAGE_IN)] && [string match *.odb $::env(STAGE_IN)]} {
     read_db $::env(STAGE_IN)

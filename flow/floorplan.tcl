@@ -39,27 +39,42 @@ foreach place $pin_places {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
 
-# keep-out: no rows, cells or signal wires
+# keep-out: no rows, cells or block shapes in the square, nor in a band along its two inner edges
+# The band of each layer is the spacing that a wide shape of the SoC's drawn to the square's edge
+# asks of the block's shapes, read from the technology LEF by flow/keepout_band.tcl. Rows are cut where a rail or the
+# pads of the grid's via stacks on it would reach into the widest band, so that no rail is left
+# without its stacks.
 set keepout_right [ord::microns_to_dbu [lindex $keepout 2]]
 set keepout_top [ord::microns_to_dbu [lindex $keepout 3]]
+set row_clearance [expr {[keepout_band_widest] + [ord::microns_to_dbu $keepout_stack_reach]}]
+set cut_rows 0
+set row_start [expr {$keepout_right + $row_clearance}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $keepout_top || [$box xMin] >= $keepout_right} {
+  if {[$box yMin] >= $keepout_top + $row_clearance || [$box xMin] >= $keepout_right + $row_clearance} {
     continue
   }
   set site [$row getSite]
   set site_width [$site getWidth]
   lassign [$row getOrigin] origin_x origin_y
-  set start [expr {$origin_x + int(ceil(double($keepout_right - $origin_x) / $site_width)) * $site_width}]
-  set count [expr {[$row getSiteCount] - ($start - $origin_x) / $site_width}]
   set name [$row getName]
   set orient [$row getOrient]
+  set start [expr {$origin_x + int(ceil(double($row_start - $origin_x) / $site_width)) * $site_width}]
+  set count [expr {[$row getSiteCount] - ($start - $origin_x) / $site_width}]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $start $origin_y $orient HORIZONTAL $count $site_width
+  if {$count > 0} {
+    odb::dbRow_create $block $name $site $start $origin_y $orient HORIZONTAL $count $site_width
+  }
+  incr cut_rows
 }
+set row_top [ord::dbu_to_microns [expr {$keepout_top + $row_clearance}]]
+puts "keep-out: $cut_rows rows start east of [ord::dbu_to_microns $row_start] um, below $row_top um"
 create_blockage -region $keepout
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  create_obstruction -region $keepout -layer $layer
+foreach layer $keepout_layers {
+  set band [ord::dbu_to_microns [keepout_band $layer]]
+  lassign $keepout x0 y0 x1 y1
+  create_obstruction -region [list $x0 $y0 [expr {$x1 + $band}] [expr {$y1 + $band}]] -layer $layer
+  puts "keep-out: $layer obstructed to [expr {$x1 + $band}] x [expr {$y1 + $band}] um (band [format %.3f $band] um)"
 }
 
 # taps

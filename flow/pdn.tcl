@@ -35,4 +35,41 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# no grid shape in the keep-out or its band, on M1 to M7 and their cuts
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set keepout_dbu [list [$die xMin] [$die yMin] [expr {[$die xMin] + [ord::microns_to_dbu $keepout_size]}] \
+  [expr {[$die yMin] + [ord::microns_to_dbu $keepout_size]}]]
+set in_band {}
+proc band_hit {layer box} {
+  global keepout_dbu in_band
+  set name [$layer getName]
+  if {[lsearch -exact [concat $::keepout_layers $::keepout_cuts] $name] < 0} {
+    return
+  }
+  set band [keepout_band $name]
+  lassign $keepout_dbu kx0 ky0 kx1 ky1
+  if {[$box xMin] < $kx1 + $band && [$box yMin] < $ky1 + $band} {
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    lappend in_band "$name [join $corners { }] um, band [ord::dbu_to_microns $band] um"
+  }
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        foreach shape [$sbox getViaBoxes] {
+          band_hit [$shape getTechLayer] $shape
+        }
+      } else {
+        band_hit [$sbox getTechLayer] $sbox
+      }
+    }
+  }
+}
+if {[llength $in_band]} {
+  error "pdn: [llength $in_band] grid shapes in the keep-out or its band, first: [lindex $in_band 0]"
+}
+puts "pdn: no grid shape on M1 to M7 or their cuts in the keep-out or its band"
+
 save_stage 2_3_pdn

@@ -4,10 +4,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 
 # port buffers
 # Every port that switches meets a buffer of its own. buffer_ports leaves out the inputs that the
-# constraints hold by case analysis, so scan_en and test_mode get theirs by hand, kept from the repairs.
+# constraints hold by case analysis (scan_en, test_mode) and the resets, whose loads include the
+# dont_touch bypass legs, so these four get theirs by hand, kept from the repairs. The legs are
+# released only while their input is moved to the buffer.
 buffer_ports -inputs -outputs
 set block [ord::get_db_block]
-foreach port {scan_en test_mode} {
+set bypass_legs [get_cells {u_reset_*.u_bypass_leg}]
+unset_dont_touch $bypass_legs
+foreach port {scan_en test_mode rst_n hresetn} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [expr {[ord::dbu_to_microns [$box yMin]] - 2.0}]
@@ -15,6 +19,7 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_port]
   set_dont_touch $buffer
 }
+set_dont_touch $bypass_legs
 
 # Later repairs may take out a buffer that they did not insert, and with it a port's own buffer
 # that synthesis or an earlier repair had put there, so every buffer that alone meets a port is kept.

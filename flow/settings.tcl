@@ -4,6 +4,8 @@ set die_width 191.970
 set die_height 143.910
 set core_margin 1.08
 set keepout_size 18.0
+# half the height of the M5 to M7 pads of the grid's via stacks on a rail, beyond the rail's centre
+set keepout_stack_reach 0.027
 set bank_channel 10.8
 set macro_gap 3.24
 set macro_halo 1.08
