@@ -13,12 +13,14 @@ PLACED := $(BUILD)/3_3_place
 STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KEEPOUT_BAND := $(BUILD)/keepout_band
 
 .PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
-  ci-shipped clean FORCE
+  ci-release clean FORCE
 .DELETE_ON_ERROR:
 
-all: final eco-final
+all: final views picture
 
 # A stage runs again when the content of its inputs changes, not their dates: each stage has a
 # stamp holding the checksums of its inputs, rewritten only when they differ.
@@ -51,6 +53,15 @@ $(BUILD)/floorplan_plan.tcl: $(BUILD)/2_0_plan.sha
 	python3 flow/floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --tcl $@ --json $(BUILD)/floorplan_plan.json
 
+# clearance band along the keep-out's inner edges, read from the technology LEF by OpenROAD
+$(KEEPOUT_BAND).sha: flow/keepout_band.tcl $(TECH_LEF) FORCE
+	$(call content,$@,flow/keepout_band.tcl $(TECH_LEF),)
+
+$(KEEPOUT_BAND).tcl: $(KEEPOUT_BAND).sha
+	env TECH_LEF=$(TECH_LEF) BAND_OUT=$(KEEPOUT_BAND) openroad -no_init -exit flow/keepout_band.tcl > $(KEEPOUT_BAND).log 2>&1 || \
+	  { tail -20 $(KEEPOUT_BAND).log; exit 1; }
+	@grep '^keepout_band:' $(KEEPOUT_BAND).log
+
 # layout stages, one database and DEF each: $(call stage,NAME,SCRIPT,INPUT,OTHER INPUTS)
 define stage
 $(BUILD)/$(1).sha: $(3) $(2) $(STAGE_COMMON) $(4) FORCE
@@ -61,9 +72,9 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
 	  SYNTH_NETLIST=$(NETLIST) STAGE_IN=$(3) $(PNR) $(2) > $(BUILD)/$(1).log 2>&1)
 endef
 
-$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(BUILD)/floorplan_plan.tcl))
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(BUILD)/floorplan_plan.tcl $(KEEPOUT_BAND).tcl))
 $(eval $(call stage,2_2_scan,flow/scan_swap.tcl,$(BUILD)/2_1_floorplan.odb))
-$(eval $(call stage,2_3_pdn,flow/pdn.tcl,$(BUILD)/2_2_scan.odb))
+$(eval $(call stage,2_3_pdn,flow/pdn.tcl,$(BUILD)/2_2_scan.odb,$(KEEPOUT_BAND).tcl))
 $(eval $(call stage,3_1_place,flow/global_place.tcl,$(BUILD)/2_3_pdn.odb))
 $(eval $(call stage,3_2_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_place.odb))
 $(eval $(call stage,3_3_place,flow/place.tcl,$(BUILD)/3_2_stitch.odb,flow/report_placed.tcl flow/checks.tcl))
@@ -94,30 +105,27 @@ early: $(PLACED).odb
 
 ci-flow: $(PLACED).odb check-floorplan
 
-# reference model's own tests, of the frozen design and of the patched copy
-model-test: eco-src
-	python3 -m pytest -q model
-	python3 -m pytest -q -p no:cacheprovider $(SHIP_SRC)/model
+# reference model's own tests
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
 
-# sign-off of the RTL and its bench: the frozen design's, and the shipped one's with coverage and mutants
-signoff-rtl: eco-src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_rtl
-	signoff run $(SHIP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SHIP)/signoff_rtl
+# sign-off of the RTL and its testbench
+signoff-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_rtl
 
 # continuous integration
-# The frozen design is built from rtl/ through its placement, with its floorplan, scan, equivalence
-# and early sign-off checks, and to its final database, held to release 1.1's digest. The shipped
-# layout is the metal change on it: the patch step, the change's stage, the ID read from both
-# netlists, the paths through the patch and the frozen layers.
-ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-shipped
+# The release is built from rtl/ through its placement, with its floorplan, scan, equivalence and
+# early sign-off checks, and on to its final database, held to the release's digest. The views are
+# read back, the keep-out and the ID register are checked, and the metal-change tooling runs a
+# trial change on the final database.
+ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
 
-ci-shipped: eco-final
-	$(MAKE) --no-print-directory revision-eco revision-frozen eco-paths
-	signoff run $(SHIP_CONFIG) --only frozen --out $(SHIP)/signoff_frozen
+ci-release: final
+	$(MAKE) --no-print-directory keepout revision views-check trial
 
 include flow/back.mk
 
 clean:
-	rm -rf $(BUILD) $(SHIP)
+	rm -rf $(BUILD) $(TRIAL)
 
 FORCE:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the hand-off views of pfe back and holds them to the final netlist and its routed timing."""
+"""Reads the hand-off views of pfe back and holds them to the final netlist, its routed timing and the monitor's open square."""
 
 import argparse
 import os
@@ -19,6 +19,36 @@ EDGES = [
     (r"m_axis_", "east", "M4"),
     (r"(h\w+|clk|rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)", "north", "M5"),
 ]
+
+# obstructions of the abstract
+# The SoC's monitor takes the square at the southwest corner on these layers, while the M8 and M9
+# grid crosses it.
+OPEN_LAYERS = ["LVTN", "LVTP", "SLVTN", "SLVTP", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6",
+               "V6", "M7"]
+CLOSED_LAYERS = ["V7", "M8", "V8", "M9"]
+
+LEF_READBACK = r"""set result [open $::env(READBACK_RESULT) w]
+foreach {kind path} [list tech $::env(READBACK_TECH_LEF) block $::env(READBACK_BLOCK_LEF)] {
+  puts "lef_readback: reading $kind"
+  read_lef $path
+}
+puts "lef_readback: queries"
+puts $result "units\t[[ord::get_db_tech] getDbUnitsPerMicron]"
+set master [[ord::get_db] findMaster pfe]
+if {$master eq "NULL"} {
+  error "lef_readback: no master pfe"
+}
+puts $result "outline\t[$master getWidth]\t[$master getHeight]\t[concat {*}[$master getOrigin]]"
+foreach box [$master getObstructions] {
+  if {[$box isVia]} {
+    puts $result "via\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+  } else {
+    puts $result "box\t[[$box getTechLayer] getName]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+  }
+}
+close $result
+puts "lef_readback: done"
+"""
 
 # port groups of the timing comparison, first match wins
 GROUPS = [
@@ -109,6 +139,166 @@ def edge_of(rect, width, height):
     touches = [edge for edge, hit in (("west", x1 <= 0.0005), ("east", x2 >= width - 0.0005),
                                       ("south", y1 <= 0.0005), ("north", y2 >= height - 0.0005)) if hit]
     return touches[0] if len(touches) == 1 else None
+
+
+# obstructions as the LEF reader builds them
+def setting(path, name):
+    match = re.search(rf"^\s*set\s+{name}\s+(\S+)\s*$", Path(path).read_text(), re.M)
+    if not match:
+        raise ValueError(f"no {name} in {path}")
+    return float(match.group(1))
+
+
+def gaps(clip, rects):
+    """Boxes of clip that no rectangle covers, found one column between rectangle edges at a time."""
+    x0, y0, x1, y1 = clip
+    parts = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in rects]
+    parts = [part for part in parts if part[0] < part[2] and part[1] < part[3]]
+    edges = sorted({x0, x1} | {part[0] for part in parts} | {part[2] for part in parts})
+    found = []
+    for left, right in zip(edges, edges[1:]):
+        reach = y0
+        for low, high in sorted((part[1], part[3]) for part in parts if part[0] <= left and part[2] >= right):
+            if low > reach:
+                found.append((left, reach, right, low))
+            reach = max(reach, high)
+        if reach < y1:
+            found.append((left, reach, right, y1))
+    return found
+
+
+def area(boxes):
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+
+
+def read_back_lef(args, times):
+    """Reads the technology LEF and pfe.lef in the LEF reader, returning its messages by file and its records."""
+    work = Path(args.work)
+    script = work / "lef_readback.tcl"
+    script.write_text(LEF_READBACK)
+    result = work / "lef_readback.txt"
+    log = work / "lef_readback.log"
+    result.unlink(missing_ok=True)
+    environment = dict(os.environ, READBACK_RESULT=str(result.resolve()),
+                       READBACK_TECH_LEF=str(Path(args.tech_lef).resolve()),
+                       READBACK_BLOCK_LEF=str((Path(args.views) / "pfe.lef").resolve()))
+    start = time.monotonic()
+    with log.open("w") as output:
+        try:
+            code = subprocess.run(shlex.split(args.lef_reader) + [script.name], cwd=work, env=environment,
+                                  stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+    times["lef_readback"] = time.monotonic() - start
+
+    # every line after a file's marker belongs to that file's reading
+    messages = {"tech": [], "block": []}
+    reading = None
+    finished = False
+    for line in log.read_text(errors="replace").splitlines():
+        marker = re.match(r"lef_readback: (reading (\w+)|queries|done)$", line)
+        if marker:
+            reading = marker.group(2)
+            finished = finished or marker.group(1) == "done"
+            continue
+        if reading and line.strip():
+            message = re.match(r"\[(\w+) (\w+-\d+)\]\s*(.*)", line)
+            if message:
+                messages[reading].append(list(message.groups()))
+            elif messages[reading]:
+                messages[reading][-1][2] += " " + line.strip()
+            else:
+                messages[reading].append(["TEXT", "-", line.strip()])
+    records = {}
+    if result.exists():
+        for line in result.read_text().splitlines():
+            fields = line.split("\t")
+            records.setdefault(fields[0], []).append(fields[1:])
+    if code != 0 or not finished:
+        last = [line for line in log.read_text(errors="replace").splitlines() if line.strip()][-1:] or ["no output"]
+        messages.setdefault("session", []).append(["ERROR", "-", f"the LEF reader ended with {code}: {last[0]}"])
+    return messages, records
+
+
+def check_obstructions(args, failures, report, times):
+    """Holds the obstructions of pfe.lef, as the LEF reader reads them, to the open square and the closed outline."""
+    messages, records = read_back_lef(args, times)
+    report.append("obstructions of pfe.lef read back after the technology LEF\n")
+
+    # reader messages
+    # The reader gives an undefined layer as a warning, drops the rest of that OBS block and still
+    # returns, so a message that names a layer fails the check whatever its level.
+    names = {"tech": Path(args.tech_lef).name, "block": "pfe.lef", "session": "LEF read-back"}
+    for source, listed in messages.items():
+        for level, code, text in listed:
+            line = f"{names[source]}: [{level} {code}] {text}"
+            report.append(line)
+            names_layer = level != "INFO" and re.search(r"\blayers?\b", text, re.I)
+            if names_layer or level in ("ERROR", "CRITICAL") or re.search(r"\berror|discarded", text, re.I):
+                failures.append(f"LEF reader on {line}")
+    if not any(messages.values()):
+        report.append("no reader messages")
+    if "outline" not in records or "units" not in records:
+        failures.append("LEF read-back gave no outline of pfe")
+        return None
+
+    # outline and square in database units
+    units = int(records["units"][0][0])
+    width, height, origin = records["outline"][0]
+    width, height = int(width), int(height)
+    origin_x, origin_y = (int(value) for value in origin.split())
+    if (origin_x, origin_y) != (0, 0):
+        failures.append(f"pfe.lef gives the origin {origin_x} {origin_y}, not 0 0")
+    for name, value in (("die_width", width), ("die_height", height)):
+        wanted = round(setting(args.settings, name) * units)
+        if value != wanted:
+            failures.append(f"pfe.lef gives {value / units} um for {name}, the settings {wanted / units} um")
+    side = round(setting(args.settings, "keepout_size") * units)
+    outline = (0, 0, width, height)
+    square = (0, 0, side, side)
+    beside = [(side, 0, width, height), (0, side, side, height)]
+    microns = lambda box: " ".join(f"{value / units:g}" for value in box)
+    square_area = area([square])
+
+    boxes = {}
+    for layer, *corners in records.get("box", []):
+        boxes.setdefault(layer, []).append(tuple(int(value) for value in corners))
+    for corners in records.get("via", []):
+        failures.append(f"pfe.lef has a via among its obstructions at {microns(int(value) for value in corners)} um")
+    for layer in sorted(set(boxes) - set(OPEN_LAYERS + CLOSED_LAYERS)):
+        failures.append(f"pfe.lef obstructs {layer}, which is neither open in the square nor closed over it")
+
+    # coverage by layer, exact in database units
+    header = ("layer", "rule", "boxes", "left open um2", "in square um2", "result")
+    widths = [6, 6, 5, 13, 13, 6]
+    report.append("\n" + "  ".join(f"{word:<{width}}" for word, width in zip(header, widths)))
+    for layer in OPEN_LAYERS + CLOSED_LAYERS:
+        rects = boxes.get(layer, [])
+        before = len(failures)
+        inside = square_area - area(gaps(square, rects))
+        if not rects:
+            failures.append(f"pfe.lef has no obstruction on {layer}")
+        outside = [rect for rect in rects if rect[0] < 0 or rect[1] < 0 or rect[2] > width or rect[3] > height]
+        if outside:
+            failures.append(f"pfe.lef obstructs {layer} beyond the outline, first at {microns(outside[0])} um")
+        if layer in OPEN_LAYERS:
+            holes = [hole for region in beside for hole in gaps(region, rects)]
+            if inside:
+                first = next(rect for rect in rects if gaps(square, [rect]) != [square])
+                failures.append(f"pfe.lef obstructs {inside / units ** 2:g} um2 of the square on {layer}, "
+                                f"first box {microns(first)} um")
+        else:
+            holes = gaps(outline, rects)
+        if holes and rects:
+            failures.append(f"pfe.lef leaves {area(holes) / units ** 2:g} um2 of the outline "
+                            f"{'beside the square ' if layer in OPEN_LAYERS else ''}unobstructed on {layer}, "
+                            f"first at {microns(holes[0])} um")
+        row = (layer, "open" if layer in OPEN_LAYERS else "closed", len(rects), f"{area(holes) / units ** 2:g}",
+               f"{inside / units ** 2:g}", "ok" if len(failures) == before else "FAIL")
+        report.append("  ".join(f"{str(word):<{width}}" for word, width in zip(row, widths)))
+    report.append(f"\noutline {width / units:g} x {height / units:g} um, square {microns(square)} um; open layers "
+                  f"must cover the outline but the square, closed layers the whole outline\n")
+    return side / units
 
 
 # timing models
@@ -449,6 +639,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--pnr", required=True, help="layout tool command that runs a Tcl file")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF read ahead of pfe.lef")
+    parser.add_argument("--lef-reader", default="openroad -no_init -exit", help="OpenROAD command that runs a Tcl file")
+    parser.add_argument("--settings", default=str(REPOSITORY / "flow" / "settings.tcl"),
+                        help="flow settings holding the outline and keepout_size")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
@@ -462,12 +656,14 @@ def main():
     rows = []
     unused = set()
     worst = (0.0, "")
+    square = None
     try:
         Path(args.work).mkdir(parents=True, exist_ok=True)
         for name in ["pfe.v", "pfe.lef", "pfe.spef"] + [f"pfe_{c}.lib" for c in args.corners] + [f"pfe_{m}.sdc" for m in args.modes]:
             if not (Path(args.views) / name).is_file():
                 raise FileNotFoundError(f"no {name} in {args.views}")
         ports, buses = check_ports(args, failures, report)
+        square = check_obstructions(args, failures, report, times)
         wrapper(ports, buses, Path(args.work) / "pfe_top.v")
 
         # constraints on the final netlist, one mode and corner a session
@@ -536,8 +732,9 @@ def main():
         print(f"views_check: FAIL {failures[0]}{more}")
         return 1
     print(f"views_check: PASS {len(ports)} ports alike in pfe.v, pfe.lef, {len(args.corners)} models and "
-          f"{len(args.modes)} SDC; SDC clean on pfe.v at {', '.join(args.corners)}; models within {args.tolerance} ps "
-          f"of the flat timing (largest {worst[0]:+.1f} ps, {worst[1]}); {elapsed:.0f} s")
+          f"{len(args.modes)} SDC; pfe.lef read back clean, open in the {square:g} um square on {len(OPEN_LAYERS)} "
+          f"layers and closed on {len(CLOSED_LAYERS)}; SDC clean on pfe.v at {', '.join(args.corners)}; "
+          f"models within {args.tolerance} ps of the flat timing (largest {worst[0]:+.1f} ps, {worst[1]}); {elapsed:.0f} s")
     return 0
 
 

@@ -422,11 +422,41 @@ The point input pins lie on the west edge, where the DSP front end abuts the blo
 The feature output pins lie on the east edge.
 The AHB-Lite pins, both clocks, both resets and the scan pins lie on the north edge.
 
-An 18 x 18 um square at the southwest corner of the block holds no rows, cells, macros, pins or block signal wires on M1 to M7.
-It is left for the SoC's thermal and process monitor and its analog routing, which the SoC brings in above or beside the block.
-Three VDD via stacks of the M9 straps land on the rail of the first row above it (y = 18.090 um), and their M5, M6 and M7 pads reach down to y = 18.063 um at x = 4.54 to 4.94, 9.94 to 10.34 and 15.34 to 15.74 um.
-SoC metal on M5 to M7 inside the keep-out must therefore end at y = 17.991 um or lower beside those pads, 72 nm from them, and not at the keep-out's edge.
-The block's LEF obstructs its whole outline on every layer, the keep-out included, so a router that reads it does not see this.
+The 18 x 18 um square at the southwest corner of the block, from (0, 0) to (18, 18) um, belongs to the SoC's thermal and process monitor and its analog routing.
+The SoC may place the monitor's devices in the square and route to them on M1 to M7, coming in across the block's west and south edges.
+The obstructions of ``pfe.lef`` leave the square open on those layers and close the rest of the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Obstructed in ``pfe.lef``
+   * - LVTN, LVTP, SLVTN, SLVTP, M1 to M7, V1 to V6
+     - the outline except the square
+   * - V7, M8, V8, M9
+     - the whole outline
+
+The block's supply grid on M8 and M9 crosses the square, so nothing of the SoC's can be routed above the square on those layers or their cuts.
+
+The block holds no rows, cells, macros or pins in the square.
+Its own shapes on M1 to M7 and V1 to V6 also stay out of a clearance band along the square's two inner edges (x = 18 um and y = 18 um), so SoC shapes of any width may run up to the square's edge.
+The band on each metal is the largest spacing that the kit's technology LEF asks beside a wide shape, and a cut keeps the band of the wider of the two metals that it joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Clearance band
+   * - M1 to M3, V1, V2
+     - 31 nm
+   * - M4 to M7, V3 to V6
+     - 72 nm
+
+The kit defines no OVERLAP layer, so the outline of ``pfe.lef`` is the full 191.97 x 143.91 um rectangle and cannot leave the square out.
+An SoC placement check that compares cell outlines therefore finds the monitor inside the block's rectangle, which is expected in the square and nowhere else.
+An OVERLAP shape cannot be added to the LEF either, since OpenROAD's LEF reader reports its layer as undefined and drops the obstructions that follow it in the same block.
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``).
 The SoC grid must join every strap.

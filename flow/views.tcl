@@ -33,7 +33,11 @@ write_timing_model -scene $corner -library_name pfe_$corner -cell_name pfe $view
 
 # layout views, written once with the slow corner
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/pfe.lef
+  # The abstract obstructs the whole outline on every layer, the monitor's square included, so
+  # flow/lef_open.py writes pfe.lef from it with the square open below M8.
+  write_abstract_lef -bloat_occupied_layers $views/pfe_abstract.lef
+  puts [exec python3 flow/lef_open.py --lef $views/pfe_abstract.lef --settings flow/settings.tcl --out $views/pfe.lef]
+  file delete $views/pfe_abstract.lef
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} \
     $views/pfe.v
   file copy -force $build/6_final.spef $views/pfe.spef

@@ -1,0 +1,148 @@
+# release 1.3: views, pictures and the project's checks of the final layout, and the sign-off,
+# included by flow/back.mk
+
+VIEWS := $(BUILD)/views
+REVISION := 0x13
+RELEASE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
+
+.PHONY: views picture signoff signoff-release back-checks loop-report clock-report vt-share keepout scan-shift xprop \
+  revision router-drc views-check test-back-checks
+
+define timed_in
+	@start=$$(date +%s); $(3) || { tail -40 $(1)/$(2).log; exit 1; }; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(1)/times.txt
+endef
+
+# hand-off views of the final layout, one corner a session
+$(VIEWS)/pfe_ss.lib: $(FINAL).ok flow/views.tcl flow/lef_open.py flow/settings.tcl $(BACK_COMMON)
+	$(call timed_in,$(BUILD),7_views_ss,$(RELEASE_ENV) CORNERS=ss STAGE_IN=$(FINAL).odb $(PNR) flow/views.tcl > $(BUILD)/7_views_ss.log 2>&1)
+
+$(VIEWS)/pfe_ff.lib: $(VIEWS)/pfe_ss.lib
+	$(call timed_in,$(BUILD),7_views_ff,$(RELEASE_ENV) CORNERS=ff STAGE_IN=$(FINAL).odb $(PNR) flow/views.tcl > $(BUILD)/7_views_ff.log 2>&1)
+
+views: $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib
+
+# picture of the final layout for the documents, drawn without a display
+$(BUILD)/layout.png: $(FINAL).ok flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture in $@"; exit 1; }
+
+picture: $(BUILD)/layout.png
+
+# Sign-off rebuilds whatever is out of date, from synthesis to the GDS and views, then runs the
+# project's layout checks and the whole sign-off. Every part runs before any result counts.
+signoff: final views picture check-floorplan
+	@status=0; $(MAKE) --no-print-directory back-checks || status=1; \
+	  $(MAKE) --no-print-directory signoff-release || status=1; exit $$status
+
+signoff-release:
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out build/signoff/pfe
+
+# checks of the final layout, each ending in one result line
+# A check passes only when it exits with 0 and prints its result line.
+define layout_check
+	@$(RELEASE_ENV) STAGE_IN=$(FINAL).odb $(PNR) checks/$(1).tcl > $(BUILD)/$(1).log 2>&1; status=$$?; \
+	  grep -h '^$(1):' $(BUILD)/$(1).log && exit $$status; echo "$(1): FAIL no result, log $(BUILD)/$(1).log"; exit 1
+endef
+
+loop-report: $(FINAL).ok
+	$(call layout_check,loop_report)
+
+clock-report: $(FINAL).ok
+	$(call layout_check,clock_report)
+
+vt-share: $(FINAL).ok
+	python3 checks/vt_share.py --def $(FINAL).def
+
+keepout: $(FINAL).ok $(KEEPOUT_BAND).tcl
+	python3 checks/keepout.py --gds $(FINAL).gds --def $(FINAL).def --band $(KEEPOUT_BAND).json
+
+scan-shift: $(FINAL).ok
+	python3 checks/scan_shift.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --work $(BUILD)/scan_shift
+
+xprop: $(FINAL).ok
+	python3 checks/xprop.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --work $(BUILD)/xprop
+
+# ID register read from the final netlist, as built and with every revision bit moved to its other tie
+revision: $(FINAL).ok
+	python3 checks/revision_eco.py --netlist $(FINAL).v --revision $(REVISION) --models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BUILD)/revision
+
+# the router's rule check over the final DEF, what routing leaves uncounted included
+router-drc: $(FINAL).ok
+	@$(RELEASE_ENV) CHECK_DEF=$(FINAL).def $(PNR) checks/router_drc.tcl > $(BUILD)/router_drc.log 2>&1; status=$$?; \
+	  grep -h '^router_drc:' $(BUILD)/router_drc.log && exit $$status; echo "router_drc: FAIL no result, log $(BUILD)/router_drc.log"; exit 1
+
+# hand-off views read back against the final netlist and its routed timing
+views-check: $(VIEWS)/pfe_ff.lib
+	@$(RELEASE_ENV) python3 checks/views_check.py --views $(VIEWS) --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
+	  --pnr "$(PNR)" --tech-lef $(TECH_LEF) > $(BUILD)/views_check.log 2>&1; status=$$?; \
+	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
+
+back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xprop revision views-check
+
+# every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell and
+# shapes in the keep-out or its band, a grid whose rows reach the band, a blockage that meets the
+# grid, a low Vt limit, an open reset, a wrong revision, a missing revision tie, a database without
+# its parasitics, a clock gate bypassed, a loop pattern that matches nothing, a missing database,
+# doctored views (a LEF obstruction in the square, the outline left open, an undefined layer and
+# release 1.2.1's obstructions among them), a final layout with one spare moved, and the testbench
+# without its case folder
+BAD := $(BUILD)/bad_inputs
+test-back-checks: $(FINAL).ok $(VIEWS)/pfe_ff.lib $(KEEPOUT_BAND).tcl
+	@mkdir -p $(BAD)
+	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(FINAL).v > $(BAD)/chain_cut.v
+	! python3 checks/scan_shift.py --netlist $(BAD)/chain_cut.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --work $(BAD)/chain_cut
+	sed '0,/\.SE([^)]*)/s//.SE(hsel)/' $(FINAL).v > $(BAD)/shift_held.v
+	! python3 checks/scan_shift.py --netlist $(BAD)/shift_held.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --work $(BAD)/shift_held
+	python3 tests/test_keepout.py --gds $(FINAL).gds --def $(FINAL).def --band $(KEEPOUT_BAND).json --work $(BAD)/keepout
+	rm -rf $(BAD)/band_rows && mkdir -p $(BAD)/band_rows/flow
+	cp flow/*.tcl $(BAD)/band_rows/flow/
+	sed -i 's/^set keepout_stack_reach .*/set keepout_stack_reach 0/' $(BAD)/band_rows/flow/settings.tcl
+	cp $(BUILD)/floorplan_plan.tcl $(KEEPOUT_BAND).tcl $(BAD)/band_rows/
+	cd $(BAD)/band_rows && $(RELEASE_ENV) BUILD_DIR=. SDC_FILE=$(CURDIR)/$(SDC_FILE) SYNTH_NETLIST=$(CURDIR)/$(NETLIST) \
+	  $(PNR) flow/floorplan.tcl > floorplan.log 2>&1 && $(RELEASE_ENV) BUILD_DIR=. SDC_FILE=$(CURDIR)/$(SDC_FILE) \
+	  SYNTH_NETLIST=$(CURDIR)/$(NETLIST) STAGE_IN=2_1_floorplan.odb $(PNR) flow/pdn.tcl 2>&1 | \
+	  grep 'pdn: [0-9]* grid shapes in the keep-out or its band'
+	sed 's/^    - LAYER M5 RECT ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/    - LAYER M5 RECT ( 0 0 ) ( \1 18300 ) ;/' $(FINAL).def > $(BAD)/blockage.def
+	$(RELEASE_ENV) BUILD_DIR=$(BAD) CHECK_DEF=$(BAD)/blockage.def $(PNR) checks/router_drc.tcl 2>&1 | grep '^router_drc: FAIL [0-9]* violations'
+	! python3 checks/vt_share.py --def $(FINAL).def --limit 1
+	sed 's/(rst_n)/(rst_n_open)/g' $(FINAL).v > $(BAD)/reset_open.v
+	! python3 checks/xprop.py --netlist $(BAD)/reset_open.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --work $(BAD)/reset_open
+	! python3 checks/revision_eco.py --netlist $(FINAL).v --revision 0x12 --models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BAD)/revision_claimed
+	sed '/u_revision.bit3_tie_lo /d' $(FINAL).v > $(BAD)/revision_twin.v
+	! python3 checks/revision_eco.py --netlist $(BAD)/revision_twin.v --revision $(REVISION) --models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(BAD)/revision_twin
+	! $(RELEASE_ENV) STAGE_IN=$(PLACED).odb $(PNR) checks/clock_report.tcl 2>&1 | grep '^clock_report: PASS'
+	$(RELEASE_ENV) STAGE_IN=$(FINAL).odb BAD_OUT=$(BAD)/gate_bypassed.odb $(PNR) tests/bypass_clock_gate.tcl > $(BAD)/gate_bypassed.log 2>&1
+	cp $(FINAL).spef $(BAD)/gate_bypassed.spef
+	$(RELEASE_ENV) BUILD_DIR=$(BAD) STAGE_IN=$(BAD)/gate_bypassed.odb $(PNR) checks/clock_report.tcl 2>&1 | grep '^clock_report: FAIL.*not in the free-clock list'
+	! $(RELEASE_ENV) STAGE_IN=$(BAD)/missing.odb $(PNR) checks/loop_report.tcl 2>&1 | grep '^loop_report: PASS'
+	mkdir -p $(BAD)/loop_pattern/flow
+	cp flow/corners.tcl $(BAD)/loop_pattern/flow/
+	sed 's/product_clear/product_clr/' flow/settings.tcl > $(BAD)/loop_pattern/flow/settings.tcl
+	cd $(BAD)/loop_pattern && $(RELEASE_ENV) BUILD_DIR=. CONSTRAINTS_DIR=$(CURDIR)/constraints STAGE_IN=$(abspath $(FINAL)).odb \
+	  $(PNR) $(CURDIR)/checks/loop_report.tcl 2>&1 | grep '^loop_report: FAIL .*product_clr\* matches no register'
+	$(RELEASE_ENV) python3 tests/test_views_check.py --views $(VIEWS) --work $(BAD)/views --pnr "$(PNR)" --tech-lef $(TECH_LEF)
+	mkdir -p $(BAD)/digest
+	sed '0,/- spare_01_aoi21 \([^ ]*\) + FIXED ( \([0-9]*\) /s//- spare_01_aoi21 \1 + FIXED ( 0 /' $(FINAL).def > $(BAD)/digest/6_final.def
+	cp $(FINAL).v $(BAD)/digest/6_final.v
+	cd $(BAD)/digest && ! sha256sum --check --strict --quiet $(CURDIR)/$(RELEASE_DIGEST)
+	mkdir -p $(BAD)/no_cases
+	python3 -c 'import json, sys; design = json.load(open("design.json")); bench = design["bench"]; \
+	  bench["plusargs"] = [f"{line} +cases=$(BAD)/no_cases/tests/cases" for line in bench["plusargs"]]; \
+	  json.dump(design, open("$(BAD)/no_cases/design.json", "w"), indent=2)'
+	sed 's#^design = "design.json"#design = "$(BAD)/no_cases/design.json"#' $(SIGNOFF_CONFIG) > $(BAD)/no_cases/pfe_no_cases.toml
+	signoff run $(BAD)/no_cases/pfe_no_cases.toml --only bench --out $(BAD)/no_cases/signoff > $(BAD)/no_cases/signoff.log 2>&1; \
+	  grep -q '^SIGNOFF FAIL' $(BAD)/no_cases/signoff.log && grep 'fail run/test=csr.*no case files' $(BAD)/no_cases/signoff.log
+	$(MAKE) --no-print-directory test-trial
+	@echo "test-back-checks: PASS every check failed on its bad input"
+
+include flow/trial.mk
