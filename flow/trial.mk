@@ -17,7 +17,7 @@ TRIAL_RTL := $(patsubst rtl/%,$(TRIAL_SRC)/rtl/%,$(RTL))
 TRIAL_NETLIST := $(TRIAL)/1_synth.v
 TRIAL_BAD := $(TRIAL)/bad_inputs
 
-.PHONY: trial trial-src trial-synth trial-stage trial-final trial-revision trial-paths trial-equiv test-trial
+.PHONY: trial trial-model trial-src trial-synth trial-stage trial-final trial-revision trial-paths trial-equiv test-trial
 
 # release sources copied afresh and patched, with the cases from the patched generator
 $(TRIAL)/src.sha: $(SOURCES) $(TRIAL_PATCHES) flow/eco_patch.py FORCE
@@ -80,7 +80,11 @@ trial-equiv: $(TRIAL_FINAL).odb $(TRIAL_NETLIST)
 	  --platform $(PLATFORM_DIR) --work $(TRIAL)/equiv --threads $(THREADS) > $(TRIAL)/equiv.log 2>&1)
 	@tail -1 $(TRIAL)/equiv.log
 
-trial: trial-final trial-revision trial-paths trial-equiv
+# reference model's tests of the patched copy
+trial-model: $(TRIAL)/src.ok
+	python3 -m pytest -q -p no:cacheprovider $(TRIAL_SRC)/model
+
+trial: trial-model trial-final trial-revision trial-paths trial-equiv
 
 # every trial check must fail on a bad input: a net of the patch missing from the netlist, a spare
 # kind that the layout lacks, tie moves that give another revision, a source patch whose outer
