@@ -28,7 +28,13 @@ $(BUILD)/layout.png: $(FINAL).ok flow/picture.tcl
 	  > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture in $@"; exit 1; }
 
-picture: $(BUILD)/layout.png
+# the keep-out corner of the GDS, 24 x 24 um, where only the M8 and M9 straps cross the square
+$(BUILD)/layout_keepout.png: $(FINAL).ok flow/picture_keepout.py
+	klayout -zz -r flow/picture_keepout.py -rd gds=$(FINAL).gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@ \
+	  > $(BUILD)/layout_keepout.log 2>&1 || { tail -20 $(BUILD)/layout_keepout.log; exit 1; }
+	@test -s $@ || { echo "no picture in $@"; exit 1; }
+
+picture: $(BUILD)/layout.png $(BUILD)/layout_keepout.png
 
 # Sign-off rebuilds whatever is out of date, from synthesis to the GDS and views, then runs the
 # project's layout checks and the whole sign-off. Every part runs before any result counts.
