@@ -116,12 +116,12 @@ signoff-rtl:
 # continuous integration
 # The release is built from rtl/ through its placement, with its floorplan, scan, equivalence and
 # early sign-off checks, and on to its final database, held to the release's digest. The views are
-# read back, the keep-out and the ID register are checked, and the metal-change tooling runs a
-# trial change on the final database.
+# read back, the keep-out, the router's rule check and the ID register are checked, and the
+# metal-change tooling runs a trial change on the final database, with its bad inputs.
 ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
 
 ci-release: final
-	$(MAKE) --no-print-directory keepout revision views-check trial
+	$(MAKE) --no-print-directory keepout router-drc revision views-check trial test-trial
 
 include flow/back.mk
 
