@@ -326,3 +326,66 @@ The plan was then read against the project as released at 1.2 and the sign-off's
      - patch step's bad input (a changed outer context line) in ``make test-back-checks`` (R14)
 
 The goal on rerouted nets is R13's 11, not the 13 changed nets, because two of them have no wiring.
+
+
+Release 1.3 plan
+================
+
+Release 1.3 is an all-layer revision.
+It takes release 1.2's change into the RTL and fixes two faults at the southwest keep-out that the reading of the router's nine uncounted violations found (rows K1 and K2).
+The plan was read against the released layout, its flow, the technology LEF and the sign-off's rules before the work began, and rows P1 to P4 and L1 to L3 give that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The hand-off LEF obstructs the whole outline on every layer, the keep-out included, so an SoC placer or router that reads it can put nothing in the square that the specification gives to the monitor and its analog routing.
+     - serious
+     - ``flow/lef_open.py`` rewrites the abstract's obstructions: the implant layers, M1 to M7 and V1 to V6 cover the outline except the square, and V7 to M9 the whole outline, since the M8 and M9 straps cross it. SIZE stays 191.970 x 143.910 um.
+     - views read-back with OpenROAD's LEF reader (R15), which fails on release 1.2.1's obstructions
+   * - K2
+     - Three VDD via stacks on the rail at y = 18.090 um have M5 to M7 pads reaching y = 18.063 um, 63 nm from the square's top edge where 72 nm is needed, so SoC metal drawn to the edge breaks spacing. The router leaves these nine uncounted.
+     - serious
+     - The floorplan keeps a clearance band along both inner edges (rows K2, P1 and P2 give how), and the rail and its stacks are gone from the band.
+     - router's rule check on the final DEF, 0 violations (R14: 9); keep-out check on the GDS (R15)
+   * - P1
+     - The layer's ``SPACING`` (24 nm on M4 and M5, 32 nm on M6 and M7) is not the rule at the square, since the spacing table asks 72 nm beside a wide shape and the router treats the obstruction, and the SoC's analog wires, as wide. A band taken from ``SPACING`` keeps the pads where they are and passes a shape at 63 nm.
+     - serious
+     - ``flow/keepout_band.tcl`` reads each layer's band from the technology LEF by query, the largest of its spacing, its wide-shape spacing and its end-of-line rules: 72 nm on M4 to M7 and 31 nm on M1 to M3, a cut keeping the wider band of its two metals. The floorplan, the grid stage's check and the keep-out check use the same file.
+     - keep-out check's bad input with a shape 63 nm above the top edge (R15)
+   * - P2
+     - Row 63 (y = 18.090 to 18.360 um) runs west of image bank 0 only, and its VDD rail is fed by exactly the three stacks at x = 4.74, 10.14 and 15.54 um. Removing the stacks leaves the rail unfed and fails the grid's connectivity check.
+     - serious
+     - Rows are cut where a rail or its stacks' pads would reach the widest band, so row 63 has no part west of bank 0 and no rail loses its feed. The grid stage stops on any grid shape in the square or its band.
+     - grid stage's connectivity check and the sign-off's grid and ir checks (R15); grid stage seen to fail with the rows left in
+   * - P3
+     - The kit's technology LEF has no OVERLAP layer. OpenROAD's LEF reader reports ODB-0176 on an OVERLAP shape and drops the rest of that obstruction block while ``read_lef`` still succeeds.
+     - serious
+     - No OVERLAP shape. The read-back reads the LEF with the stock technology LEF and fails on any reader message about a layer. The integration notes say that an SoC placement check sees the monitor inside the block's rectangle.
+     - views read-back's bad input with an OVERLAP shape (R15)
+   * - P4
+     - With release 1.2's change in the RTL, ``eco/`` has nothing to apply (re-applying its patch is a reversed patch), a trial that only moves ties skips the spare and reconnect paths and leaves the path report with no net, and the old bad inputs expect revision 0x11 and read ``eco/``.
+     - serious
+     - The metal-change tooling runs in ``make ci`` on release 1.3's final database through a trial change in ``tests/cases/eco_trial`` (a source patch, spares, a reconnection and tie moves to 0x14), routed in ``build/pfe_trial`` and never shipped. The old bad inputs move to it.
+     - ``make ci`` and ``make test-back-checks`` (R15)
+   * - L1
+     - ``make ci`` could lose the model's tests, the floorplan and scan check or the placed equivalence when its targets are rewritten.
+     - minor
+     - All stay, and the final database, its digest, the views and their read-back, the keep-out check, both ID reads and the trial are added.
+     - ``make ci`` (R15)
+   * - L2
+     - As a sign-off deck, a keep-out rule would run only inside the drc check, which CI does not run, and the views and checks that read ``build/pfe_1_2`` would read a folder that no longer exists.
+     - minor
+     - The keep-out check stays a project check in ``make ci`` and ``make signoff``, and every view, picture and check reads the release's folder ``build/pfe``.
+     - ``make ci`` and ``make signoff`` (R15)
+   * - L3
+     - One bad input for a check of several conditions leaves the others untested, and the integration notes would still send SoC routing above the square.
+     - minor
+     - Each condition has its own bad input: a shape on the top edge, one on the east edge, a cut and a cell for the GDS check, and an obstruction in the square, an opening elsewhere and an undefined layer for the LEF check. The notes say that M8 and M9 stay obstructed over the square.
+     - ``make test-back-checks`` (R15)

@@ -3,8 +3,7 @@ Dapitan-PFE Integration Notes
 =============================
 
 The block is handed to SoC integration as a flat hard macro named ``pfe``.
-``make views`` writes every view into ``build/pfe_1_2/views`` from the shipped layout, the metal change of release 1.2 on the frozen design of release 1.1, and ``make signoff`` rebuilds them from a clean checkout.
-``build/pfe`` holds the frozen design, whose views are not handed off.
+``make views`` writes every view of release 1.3 into ``build/pfe/views`` from the final layout, and ``make signoff`` rebuilds them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +14,7 @@ The block is handed to SoC integration as a flat hard macro named ``pfe``.
    * - ``pfe.gds``
      - layout with the cells and SRAM macros merged
    * - ``pfe.lef``
-     - abstract, 191.97 x 143.91 um, signal pins on M4 (west and east edges) and M5 (north edge), supply straps on M9
+     - abstract, 191.97 x 143.91 um, signal pins on M4 (west and east edges) and M5 (north edge), supply straps on M9, open in the southwest square below M8 (`Placement in the SoC`_)
    * - ``pfe_ss.lib``, ``pfe_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF, each written in a session of its own from constraints without driving cells
    * - ``pfe.v``
@@ -30,19 +29,20 @@ The constraints of both modes derate the macros' timing by 10% at SS and FF.
 
 The timing models agree with the flat timing of the routed block when they are read with the block's own derates in force (5% on cells and nets, 10% on the macros), so the SoC's timing applies its usual derates to the block's arcs as well.
 Each model counts the block's clock tree into its arcs, so the SoC's timing adds no latency at the block's clock pins, while its clock tree builder takes the mean insertion delay of `Clocks and resets`_ as each pin's own delay to balance the block's registers with its own.
-The resets' maximum delay of 0.9 ns ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted (R13 slack at SS: 555 ps flat, 691 ps in the model).
+The resets' maximum delay of 0.9 ns ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted (R15 slack at SS: 568 ps flat, 715 ps in the model).
 
 
 Checks of the views
 ===================
 
-``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R13, all passed):
+``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R15, all passed):
 
 - Each of the 354 ports of ``pfe.v`` is in ``pfe.lef``, both timing models and the SDC of both modes, with the same direction and width, and each LEF pin lies on the edge given in `Pin map`_.
+- ``pfe.lef``, read by OpenROAD's LEF reader after the kit's own technology LEF, gives no message about a layer or any error, and its obstructions cover the outline except the 18 x 18 um square on the implant layers, M1 to M7 and V1 to V6, and the whole outline on V7 to M9, with nothing inside the square on the open layers.
 - The SDC of each mode, read on ``pfe.v`` with ``pfe.spef`` at SS and at FF, gives no message and leaves no endpoint unconstrained.
-- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints. The largest difference in run R13 was 1.2 ps (AHB inputs, setup at SS). The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
+- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints. The largest difference in run R15 was 0.6 ps (``m_axis_tready``, setup at FF). The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
 
-The check was seen to fail on seven doctored copies of the views: a LEF pin dropped, a setup arc 50 ps late, a clock-to-output that counts the clock port's driver, the SS model given as the FF one, an SDC line that names a pin that does not exist, a scan output without its delay, and the parasitics missing.
+The check was seen to fail on eleven doctored copies of the views: a LEF pin dropped, a setup arc 50 ps late, a clock-to-output that counts the clock port's driver, the SS model given as the FF one, an SDC line that names a pin that does not exist, a scan output without its delay, the parasitics missing, an M3 obstruction reaching 0.5 um into the square, the square left open on M8, an OVERLAP shape, and release 1.2.1's obstructions over the whole outline.
 
 Not checked: that the GDS and the LEF agree pin for pin, the models' power and leakage figures, the models' tables away from the load and slew of the constraints, and the shift mode's models, since the models are written in the functional mode only.
 
@@ -52,7 +52,7 @@ Pin map
 
 Signal pins are 24 nm wide and 84 nm deep, on M4 along the west and east edges and on M5 along the north edge.
 The south edge has none.
-Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R13 gives them, unchanged since release 1.0.
+Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R15 gives them, unchanged since release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +107,9 @@ Positions are the pin centers in um from the block's lower left corner, as ``pfe
 Spare cells
 ===========
 
-The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all, placed in the base layers of release 1.1 (run R12).
-Release 1.2 uses five of them (`Metal change of release 1.2`_).
-They are 1.52% of the 36,997 standard cells placed before them and take 68.3 um2.
-With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.27% to 51.52%.
+The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all, placed in the base layers of release 1.3 (run R15), all of them free.
+They are 1.51% of the 37,060 standard cells placed before them and take 68.3 um2.
+With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.36% to 51.62%.
 The stage ``3_4_spares`` adds them after placement and before the clock tree, and the tree stage starts from its database.
 
 Each cluster has the same mix, chosen for the fixes that this design is likely to need.
@@ -189,11 +188,11 @@ They are in no scan chain.
 The stage counts the placed standard cells in a grid of 8 by 6 regions of 23.73 x 23.62 um over the core and shares the clusters among the regions in proportion, by largest remainder.
 A region that takes two clusters is cut into equal shares of its cells along its longer side.
 Each cluster goes to the placed cell nearest the centre of mass of its share, so no cluster lands in the keep-out, on a macro or in a channel without logic, and the legalizer then places its cells on free sites around that point.
-The 27 regions not listed below hold no cluster.
+The 26 regions not listed below hold no cluster.
 Most of them lie under the SRAM banks or the weight memory, and the others hold too little logic for a whole cluster.
 Positions are the centres of each cluster's cells in um from the block's lower left corner.
 
-.. list-table:: Clusters by region (run R12)
+.. list-table:: Clusters by region (run R15)
    :header-rows: 1
    :widths: 10 18 18 10 10 44
 
@@ -203,138 +202,138 @@ Positions are the centres of each cluster's cells in um from the block's lower l
      - Cells
      - Clusters
      - Cluster positions
+   * - 0,2
+     - 1.1 to 24.8
+     - 48.3 to 72.0
+     - 694
+     - 1
+     - 01 (16.5, 65.5)
    * - 0,3
      - 1.1 to 24.8
      - 72.0 to 95.6
-     - 1653
+     - 1721
      - 2
-     - 01 (13.0, 84.0), 02 (21.3, 83.6)
+     - 02 (13.1, 84.6), 03 (20.6, 84.2)
    * - 1,2
      - 24.8 to 48.5
      - 48.3 to 72.0
-     - 1835
-     - 2
-     - 03 (30.5, 60.3), 04 (41.9, 59.7)
+     - 1697
+     - 1
+     - 04 (38.7, 61.3)
    * - 1,3
      - 24.8 to 48.5
      - 72.0 to 95.6
-     - 2011
+     - 2027
      - 2
-     - 05 (30.3, 85.2), 06 (41.6, 84.6)
+     - 05 (30.8, 83.3), 06 (42.5, 82.1)
    * - 2,2
      - 48.5 to 72.3
      - 48.3 to 72.0
-     - 1950
+     - 1913
      - 2
-     - 07 (54.5, 60.8), 08 (66.5, 62.8)
+     - 07 (53.4, 60.3), 08 (64.6, 59.9)
    * - 2,3
      - 48.5 to 72.3
      - 72.0 to 95.6
-     - 1435
-     - 1
-     - 09 (58.9, 80.7)
+     - 1852
+     - 2
+     - 09 (53.7, 84.0), 10 (64.2, 83.3)
    * - 4,1
      - 96.0 to 119.7
      - 24.7 to 48.3
-     - 727
+     - 578
      - 1
-     - 10 (115.5, 35.2)
-   * - 4,3
-     - 96.0 to 119.7
-     - 72.0 to 95.6
-     - 621
-     - 1
-     - 11 (116.2, 82.3)
+     - 11 (116.3, 33.5)
    * - 4,4
      - 96.0 to 119.7
      - 95.6 to 119.2
-     - 1507
+     - 1617
      - 1
-     - 12 (106.4, 107.1)
+     - 12 (107.4, 106.7)
    * - 5,0
      - 119.7 to 143.4
      - 1.1 to 24.7
-     - 911
+     - 938
      - 1
-     - 13 (130.5, 19.4)
+     - 13 (130.3, 19.3)
    * - 5,1
      - 119.7 to 143.4
      - 24.7 to 48.3
-     - 1910
+     - 1808
      - 2
-     - 14 (125.2, 35.0), 15 (137.4, 34.4)
+     - 14 (125.8, 32.9), 15 (137.2, 35.1)
    * - 5,2
      - 119.7 to 143.4
      - 48.3 to 72.0
-     - 1254
+     - 1205
      - 1
-     - 16 (131.2, 60.9)
+     - 16 (130.8, 61.3)
    * - 5,3
      - 119.7 to 143.4
      - 72.0 to 95.6
-     - 783
+     - 1105
      - 1
-     - 17 (127.4, 80.9)
+     - 17 (130.8, 81.0)
    * - 5,4
      - 119.7 to 143.4
      - 95.6 to 119.2
-     - 1212
+     - 1240
      - 1
-     - 18 (131.4, 107.5)
+     - 18 (130.6, 107.7)
    * - 6,0
      - 143.4 to 167.2
      - 1.1 to 24.7
-     - 857
+     - 666
      - 1
-     - 19 (153.5, 20.5)
+     - 19 (152.2, 20.2)
    * - 6,1
      - 143.4 to 167.2
      - 24.7 to 48.3
-     - 2112
+     - 2236
      - 2
-     - 20 (149.8, 35.0), 21 (161.9, 36.5)
+     - 20 (149.3, 36.6), 21 (161.4, 37.5)
    * - 6,2
      - 143.4 to 167.2
      - 48.3 to 72.0
-     - 1866
+     - 1968
      - 2
-     - 22 (151.4, 60.5), 23 (161.2, 60.5)
+     - 22 (150.2, 60.8), 23 (161.1, 60.3)
    * - 6,3
      - 143.4 to 167.2
      - 72.0 to 95.6
-     - 2010
+     - 1939
      - 2
-     - 24 (151.5, 83.2), 25 (161.4, 84.1)
+     - 24 (151.3, 83.8), 25 (160.7, 84.1)
    * - 6,4
      - 143.4 to 167.2
      - 95.6 to 119.2
-     - 1989
+     - 2004
      - 2
-     - 26 (150.8, 107.9), 27 (162.7, 107.1)
+     - 26 (149.8, 109.1), 27 (162.5, 109.2)
    * - 7,1
      - 167.2 to 190.9
      - 24.7 to 48.3
-     - 1357
+     - 1240
      - 1
-     - 28 (178.3, 40.5)
+     - 28 (179.4, 41.2)
    * - 7,2
      - 167.2 to 190.9
      - 48.3 to 72.0
-     - 1667
+     - 1729
      - 2
-     - 29 (172.5, 61.8), 30 (185.8, 60.3)
+     - 29 (172.4, 59.7), 30 (184.8, 60.2)
    * - 7,3
      - 167.2 to 190.9
      - 72.0 to 95.6
-     - 1738
+     - 1793
      - 2
-     - 31 (172.8, 82.8), 32 (185.5, 83.8)
+     - 31 (171.9, 83.6), 32 (185.6, 83.7)
    * - 7,4
      - 167.2 to 190.9
      - 95.6 to 119.2
-     - 1132
+     - 1475
      - 1
-     - 33 (175.0, 105.7)
+     - 33 (175.8, 104.9)
 
 ``build/pfe/3_4_spares.txt`` gives these figures for each build, and ``build/pfe/3_4_spares.tsv`` lists every spare with its cell, position and cluster.
 
@@ -342,13 +341,11 @@ Revision ties
 =============
 
 Each bit of the revision field of ID (*Dapitan-PFE Interface*, section Block identity) has a high and a low tie, ``u_ahb_regs.u_revision.bitI_tie_hi`` and ``u_ahb_regs.u_revision.bitI_tie_lo``, of which only one drives a load.
-Release 1.1 reads revision 0x11, so bits 0 and 4 use their high ties and the other bits their low ties.
-Release 1.2 moves bit 0 to its low tie and bit 1 to its high tie, and reads 0x12.
+Release 1.3 reads revision 0x13, so bits 0, 1 and 4 use their high ties and the other bits their low ties.
 The spare stage places the open tie on a site that abuts the driving one, in the same row or in the row above or below, and fixes both with dont_touch.
 A metal change sets a bit by moving its net from one tie to the other.
 The stage stops when any of the 16 ties is missing or when a bit has not exactly one tie that drives a load.
-The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460012 and 0x504600ED.
-It reads the base layers' netlist too, for 0x50460011 and 0x504600EE.
+The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460013 and 0x504600EC.
 
 Using a spare in an ECO
 =======================
@@ -366,54 +363,21 @@ The ECO clears dont_touch on the spare and on its cluster's tie net, moves the i
 Inputs that the fix does not use stay on the tie net.
 The timer lists the spare flops' clock pins as unclocked register pins when ``pfe.v`` is read with the constraints, and the SoC's timing of the flat netlist sees the same warning until an ECO wires a spare.
 
-Metal change of release 1.2
-===========================
+Metal changes
+=============
 
-Release 1.2 is built on the base layers of release 1.1, all layers but the metal that the change routes.
-The tree holds release 1.1 as the frozen design: ``make`` builds its layout from ``rtl/`` in ``build/pfe`` and stops unless the final DEF and netlist match the digests in ``flow/base_release_1_1.sha256``.
-The stage ``5_5_eco`` (``flow/metal_eco.py``) then applies the edit list ``eco/metal_edits.toml`` to that final layout and writes the shipped layout into ``build/pfe_1_2``.
-The RTL, testbench and model of release 1.2 are patches in ``eco/``, which ``flow/eco_patch.py`` applies to a copy of the frozen sources in ``build/pfe_1_2/src``.
-
-The patch takes five spares and moves two revision ties.
-The port buffer of ``hsize[0]`` leaves net ``net1598`` for a spare inverter, a spare NOR2 joins the two offset bits behind their spare buffers, and a spare NAND2 of the two drives ``net1598``, which feeds the size decision and the captured size.
+A metal-only change of release 1.3 keeps every layer of the final database but the metal that it routes.
+Its RTL, testbench and model changes are written as patches against the release's sources, and ``flow/eco_patch.py`` applies them with ``--fuzz=0`` to a fresh copy and regenerates the cases there.
+The stage ``5_5_eco`` (``flow/metal_eco.py``) applies an edit list of reconnections, spares and tie moves to the final DEF.
 Each spare is the free one of its kind nearest the mean place of the pins that it serves, taken in the order of the list.
-No cell is added, removed, resized or moved.
+The changed nets are routed in a scratch copy of the layout in which every other net is held as special wiring, so that the router cannot move them, and their wiring is then spliced into the patched DEF.
+The stage stops unless cells, pins, supply wiring and every other net, the clock nets included, are the base's line for line, and unless the base's ties read the list's base revision and the moved ones its new revision.
 
-The 13 changed nets are routed on M2 to M5 in a scratch copy of the layout in which every other net is held as special wiring, so that the router cannot move them, and their wiring is then spliced into the patched DEF.
-The stage stops unless cells, pins, supply wiring and every other net, the clock nets included, are the base's line for line, and unless the base's ties read revision 0x11 and the moved ones 0x12.
-``build/pfe_1_2/5_5_eco.txt`` lists the spares taken, the changed nets with their layers and wire length, and the DRC windows that their wiring crosses.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 26 16 40
-
-   * - Kind
-     - Used by release 1.2
-     - Left
-     - Use
-   * - ``buffer``
-     - 2 (cluster 12)
-     - 64
-     - port buffers of ``haddr[1]`` and ``haddr[0]``
-   * - ``inverter``
-     - 1 (cluster 12)
-     - 65
-     - ``hsize[0]`` inverted
-   * - ``nor2``
-     - 1 (cluster 12)
-     - 65
-     - neither offset bit set
-   * - ``nand2``
-     - 1 (cluster 12)
-     - 65
-     - size bit 0, into ``net1598``
-   * - every other kind
-     - none
-     - 33 each
-     -
-
-Cluster 12 lies about 37 um below the north edge, so the offset ports reach their buffers over about 60 um of M4 and M5.
-The paths through the patch have over 650 ps of setup slack at SS, since the AHB inputs have 1.4 ns of the 2.5 ns ``hclk`` cycle.
+``make ci`` runs this on every build of the release through the trial change in ``tests/cases/eco_trial``, which is never shipped.
+The trial makes STATUS bit 1 read 1 while the engine is stopped, and moves the revision to 0x14.
+It takes one spare inverter (``spare_12_inverter_1``, 13.1 um from the running status's synchronizer), reconnects the read path's inverter to it and moves three ties, and the stage routes 9 nets on M1 to M5 with no router violation.
+``make trial`` then reads ID 0x50460014 from the trial's netlist, reports the paths through the changed nets (+2139.9 ps setup at SS, +23.0 ps hold at FF), and proves the trial's final netlist equal to its synthesized patched RTL.
+A real change is written the same way, its edit list naming nets of the release's final netlist, which ``flow/release_1_3.sha256`` holds fixed.
 
 Placement in the SoC
 ====================
@@ -460,7 +424,7 @@ An OVERLAP shape cannot be added to the LEF either, since OpenROAD's LEF reader 
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``).
 The SoC grid must join every strap.
-The block's own static drop, fed over all its straps, is 1.24% on VDD and 1.23% on VSS at 37.90 mW (run R13, as in R12).
+The block's own static drop, fed over all its straps, is 1.24% on VDD and 1.22% on VSS at 37.88 mW (run R15).
 Of the 3% allowed per rail, the SoC's grid and bumps may therefore take up to 1.76%.
 
 
@@ -477,16 +441,14 @@ Clocks and resets
      - Insertion delay at FF
    * - ``clk``
      - 909 ps
-     - 200 to 221 ps, mean 212 ps
-     - 122 to 137 ps, mean 130 ps
+     - 191 to 210 ps, mean 204 ps
+     - 118 to 130 ps, mean 127 ps
    * - ``hclk``
      - 2.5 ns
-     - 121 to 128 ps, mean 125 ps
-     - 76 to 80 ps, mean 78 ps
+     - 131 to 137 ps, mean 135 ps
+     - 78 to 85 ps, mean 83 ps
 
-The figures are those of the clock report of run R12, over every register and both gated and free branches.
-Release 1.2 moved no clock wire (the ECO stage compares every clock net's wiring with the base's), and the clock report of run R13 gives the same figures.
-The SRAM macros' clock pins lie between 184 and 231 ps at SS.
+The ranges are those of the clock report of run R15, over every register and both gated and free branches, and the means are the sign-off's mean clock arrival at the registers.
 
 The two clocks are asynchronous. Every crossing between them is synchronized inside the block and bounded by a maximum delay of 0.9 ns.
 Its port budgets count from the mean clock arrival at the port registers, so the SoC should balance its own registers on these ports to that arrival.

@@ -326,7 +326,7 @@ AHB-Lite subordinate
 A transfer is an address phase at an ``hclk`` edge with ``hsel`` = 1, ``htrans[1]`` = 1 and ``hready`` = 1.
 Only aligned 32-bit word transfers are supported.
 A transfer with ``hsize`` other than 3'b010 gets ERROR and changes nothing.
-From revision 1.2 (ID 0x5046_0012), a word transfer with ``haddr[1:0]`` other than 0 gets ERROR and changes nothing too.
+A word transfer with ``haddr[1:0]`` other than 0 gets ERROR and changes nothing too (from revision 1.2, ID 0x5046_0012).
 This holds at every address, the weight window included, in every state, and for a transfer held from the first cycle after a fabric reset (see `First cycle after a reset`_).
 Revision 1.1 does not decode ``haddr[1:0]`` and serves an unaligned word transfer at the aligned word.
 OKAY is given after zero or more wait states, during which ``hreadyout`` is 0 and ``hresp`` is 0.
@@ -397,7 +397,7 @@ Register map
    * - 0x020
      - ID
      - RO
-     - 0x5046_0012
+     - 0x5046_0013
      - [7:0] revision, [31:16] part number
      - none, write ignored with OKAY
    * - 0x024 to 0x7FC
@@ -425,7 +425,7 @@ Block identity
 ID reads the same value at any time, whatever the state of the compute domain.
 Its part number is fixed in the RTL and the base layers.
 Its revision is ``{major, minor}``, four bits each.
-Release 1.1 reads 0x11 and release 1.2 reads 0x12.
+Release 1.3 reads 0x13. Earlier releases read their own revision, as the table below gives.
 Each revision bit comes from one of two tie cells, one of each value, placed side by side in the layout.
 A later revision that changes only metal moves the bit's connection to the other tie, so software can tell it from the base release.
 
@@ -451,8 +451,28 @@ A later revision that changes only metal moves the bit's connection to the other
      - base layers of release 1
    * - [3:0]
      - minor revision
-     - 2
-     - release 1.2, set by metal
+     - 3
+     - release 1.3, built on all layers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Release
+     - ID
+     - Change
+   * - 1.0
+     - 0 (no ID register)
+     - first release
+   * - 1.1
+     - 0x5046_0011
+     - reset bypass in kit cells, spare cells and the ID register
+   * - 1.2
+     - 0x5046_0012
+     - metal only on 1.1: an unaligned word transfer gets ERROR
+   * - 1.3
+     - 0x5046_0013
+     - all layers: 1.2's change in the RTL, and the southwest keep-out open to the SoC with a clearance band
 
 Weight memory window
 --------------------

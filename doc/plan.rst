@@ -628,8 +628,10 @@ Synthesis there gives 7,095.5 um2 of standard cells with scan flops, so the core
 The outline is fixed at a die of 191.970 x 143.910 um (27,626 um2) and a core of 189.81 x 141.75 um (26,906 um2), with a core margin of 1.08 um, and the starting utilization is 53.04%.
 A later RTL change needs a reason from a report, a review or a failing test, and keeps this outline.
 
-The keep-out is an 18 x 18 um square at the southwest corner, reserved for the SoC's thermal and process monitor.
-It holds no rows, cells, macros, pins or block signal routing on M1 to M7.
+The keep-out is an 18 x 18 um square at the southwest corner, reserved for the SoC's thermal and process monitor and its analog routing.
+It holds no rows, cells, macros, pins or block shapes on M1 to M7 and their cuts.
+From release 1.3 the block also keeps a clearance band along the square's two inner edges (x = 18 um and y = 18 um), since SoC metal drawn to the edge is wide.
+The band of a metal is the largest spacing that the technology LEF asks of it next to a wide shape, 31 nm on M1 to M3 (end-of-line rules) and 72 nm on M4 to M7 (the spacing table), and a cut keeps the band of the wider of its two metals.
 
 Bank channels
 -------------
@@ -786,6 +788,10 @@ In the routed layout the worst setup path into the accumulators, from the clear 
 
 Signals route on M1 to M7.
 The power grid uses the M1 and M2 rails and straps on M8 and M9, with vias stacked through the signal layers.
+Rows stop where a rail or the 54 nm pads of its via stacks would reach into the keep-out's widest band, so the first row above the square (y = 18.09 um) has no part west of image bank 0, and the next one (y = 18.36 um) is the lowest there.
+Its stacks' pads end 333 nm above the square.
+The routing obstructions over the keep-out are the square grown by each layer's band.
+The hand-off LEF obstructs the outline except the square on the implant layers and on M1 to M7 and their cuts, and the whole outline on M8 and M9, whose straps cross the square (*Dapitan-PFE Integration Notes*, section Placement in the SoC).
 Macro grids reach the SRAM supply pins on M4.
 The block's supply pins are its M9 straps.
 

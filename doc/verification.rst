@@ -13,29 +13,12 @@ The testbench (``tb/pfe_tb.sv``) drives the point port, the feature port and an 
 The two clocks run at 909 ps and 2.5 ns with a phase that the seed moves.
 Each run compares every output beat (data, TUSER and last) in order with the model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-Two configurations are verified, each with its own testbench and cases.
+The sign-off configuration ``signoff/pfe.toml`` verifies the RTL in ``rtl/`` with ``tb/pfe_tb.sv``, the cases in ``tests/cases`` and the model in ``model/``.
+``make ci`` runs its lock, design, bench, coverage and mutant checks, and ``make signoff`` runs every check.
+The testbench expects ID 0x5046_0013 and takes its case folder from ``+cases`` when a run gives one (``tests/cases`` otherwise), and every run stops with ``no case files`` when that folder is missing or holds no ``host.hex``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - Configuration
-     - RTL
-     - Testbench and cases
-     - Checks in ``make ci``
-   * - ``signoff/pfe.toml``, the frozen design (revision 1.1)
-     - ``rtl/``
-     - ``tb/pfe_tb.sv`` with ``tests/cases``, model ``model/``
-     - lock, design, bench
-   * - ``signoff/pfe_1_2.toml``, the shipped change (revision 1.2)
-     - ``build/pfe_1_2/src/rtl``, patched by ``eco/rtl.patch``
-     - ``build/pfe_1_2/src/tb/pfe_tb.sv`` (``eco/tb.patch``) with the cases that the patched generator writes into ``build/pfe_1_2/src/tests/cases``, given by ``+cases`` in every run
-     - lock, design, bench, coverage, mutants
-
-``make signoff`` runs the whole sign-off of both, and ``make model-test`` runs the model's tests on the frozen model and on the patched copy.
-The runs below are those of the shipped testbench.
-The frozen testbench has the same runs without the unaligned transfers and the host transfers of the case files, and expects ID 0x5046_0011.
-The patched testbench stops every run with ``no case files`` when its case folder is missing or holds no ``host.hex``, as the frozen ``tests/cases`` does.
+The trial metal change in ``tests/cases/eco_trial`` has its own patched copy of the RTL, testbench and model in ``build/pfe_trial/src``, made by the patch step.
+``make trial`` runs the patched model's tests and proves the trial's final netlist equal to the patched RTL, but the patched testbench is not part of any configuration, since the trial is never shipped.
 
 
 Runs
@@ -148,8 +131,8 @@ A change of the RTL or of the testbench can move the start that a seed gives, so
 Results
 =======
 
-All figures are from run R14, the sign-off of both configurations on commit 017d82e, and are those of the shipped testbench on the patched RTL, with the unaligned-transfer cases of the csr, random and reset_fabric runs.
-The frozen design's testbench on ``rtl/`` gave the same figures in the same run, as in R12, and R13 gave them for release 1.2.
+All figures are from run R15, the sign-off of release 1.3, with the unaligned-transfer cases of the csr, random and reset_fabric runs.
+They equal those of R14, whose shipped testbench on the patched RTL was the same code.
 Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines and 443 of 449 branches before the ID register and the new reset bypass.
 
 .. list-table::
@@ -179,7 +162,7 @@ Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines an
      - 14 of 20
 
 The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
-The five branches left uncovered (run R14, as in R12 and R13) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
+The five branches left uncovered (run R15, as in R12 to R14) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
 
 Mutants that survive
 ====================
@@ -348,23 +331,35 @@ Each one was seen to fail on a bad input.
      - SLVT share of cells against 28%
      - a limit of 1%
    * - ``checks/keepout.py``
-     - no cell, pin or signal wire on M1 to M7 inside the southwest keep-out
-     - a cell moved into the keep-out
+     - no cell in the southwest keep-out, and no shape on M1 to M7 or V1 to V6 in it or in its clearance band (31 nm on M1 to M3, 72 nm on M4 to M7, read from the technology LEF) in the final GDS, and no row, component or pin in it in the final DEF
+     - an M5 shape 63 nm above the top edge, an M2 shape in the band of the east edge, a V3 cut and a cell in the square (``tests/test_keepout.py``)
+   * - grid stage (``flow/pdn.tcl``)
+     - no grid shape on M1 to M7 or their cuts in the keep-out or its band
+     - the floorplan run with the stacks' pads left out of the row cut, which keeps the row above the square (18 shapes)
+   * - ``checks/router_drc.tcl``
+     - the router's rule check over the whole final DEF finds nothing, the violations that routing leaves uncounted included
+     - the final DEF with the M5 keep-out obstruction raised to 18.3 um, into the grid's stacks
    * - ``checks/revision_eco.py``
-     - ID read from the final netlist gives 0x50460012 as built and 0x504600ED with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the base layers' netlist gives 0x50460011 and 0x504600EE
-     - a claim of revision 0x11 for the final netlist, and a netlist with one revision tie removed
-   * - base digest (``flow/back.mk``)
-     - the rebuilt final DEF and netlist of release 1.1 match ``flow/base_release_1_1.sha256``
-     - a base DEF with one spare moved
+     - ID read from the final netlist gives 0x50460013 as built and 0x504600EC with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the trial's netlist gives 0x50460014
+     - a claim of revision 0x12 for the final netlist, a netlist with one revision tie removed, and a claim of 0x13 for the trial's netlist
+   * - release digest (``flow/back.mk``)
+     - the rebuilt final DEF and netlist of release 1.3 match ``flow/release_1_3.sha256``
+     - a final DEF with one spare moved
+   * - patch step (``flow/eco_patch.py``)
+     - each source patch of a metal change applies exactly (no fuzz, offset or reject) to a fresh copy of the release's sources
+     - the trial's patch with its outer context line changed
    * - ``flow/metal_eco.py``
-     - every spare of the patch is free and of its kind, the base's ties read the patch's base revision and the moves its new one, and the result equals the base line for line outside the changed nets
-     - a patch asking for a spare kind that the base lacks, and a tie move onto a tie that already drives the bit
+     - every spare of the edit list is free and of its kind, the base's ties read the list's base revision and the moves its new one, and the result equals the base line for line outside the changed nets
+     - a list asking for a spare kind that the layout lacks, and tie moves that give another revision
    * - ``checks/eco_paths.tcl``
-     - worst setup at SS and hold at FF through each net that the metal change routed, none negative
+     - worst setup at SS and hold at FF through each net that a metal change routed, none negative
      - a patch net that is not in the final netlist
+   * - trial equivalence (``make trial-equiv``)
+     - the trial's final netlist equals its synthesized patched RTL
+     - the trial's netlist with the spare bypassed
    * - ``checks/views_check.py``
-     - every port alike in the LEF, both timing models and both SDC files, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing (*Dapitan-PFE Integration Notes*, section Checks of the views)
-     - seven doctored copies of the views (``tests/test_views_check.py``)
+     - every port alike in the LEF, both timing models and both SDC files, the LEF read back by OpenROAD's reader with the stock technology LEF without a message about a layer and with its obstructions open exactly in the square below M8, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing (*Dapitan-PFE Integration Notes*, section Checks of the views)
+     - eleven doctored copies of the views (``tests/test_views_check.py``), four of them in the LEF's obstructions
 
 The spare flops (``spare_*``) have their clock pins on a tie cell until an ECO wires them.
 The clock report leaves them out of its counts, and the views check accepts the timer's warning on unclocked register pins only when every pin it names belongs to a spare.
