@@ -143,3 +143,12 @@ in the file named in its first column.
      - 0
      - 0 markers
      - 6,985 um2 cells
+   * - ``r15_release``
+     - dbd6c55
+     - release 1.3, all layers rebuilt with the keep-out's band and the LEF open in the square
+     - +53.3 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0 markers
+     - 6,989 um2 cells
