@@ -237,7 +237,7 @@ The trial change
    metal_eco: PASS 9 pin edits, 1 spares, 9 nets rerouted, cells and every other net as in the base
    revision_eco: PASS ID reads built 50460014, moved 504600eb with every revision bit moved to its other tie
    eco_paths: PASS worst setup 2139.9 ps through u_ahb_regs._0031_ at ss, worst hold 23.0 ps through u_ahb_regs._0031_ at ff
-   eqcheck exit 0: equivalent
+   equivalence of the trial's final netlist with its patched RTL: proved (exit 0)
 
 The trial inverts STATUS bit 1 with ``spare_12_inverter_1`` and moves ties 0 and 1 low and tie 2
 high. The release's own netlist is not equivalent to the trial's patched RTL (first difference at
@@ -291,7 +291,12 @@ CI
 
 ``.ci/run`` on a clean clone of commit d5d84d0 with an empty ``HOME`` passed in 618 s on a machine
 busy with a sign-off run and three DRC draws, and reproduced the release's digest. ``make ci`` then
-gained the router's rule check and the trial's bad inputs.
+gained the router's rule check and the trial's bad inputs. ``.ci/run`` on a clean clone of commit
+92476ac (this record's own commit but for this paragraph) with an empty ``HOME`` on an idle machine
+passed in 706 s. Of that, the layout stages from synthesis to the final database printed 158 s,
+the views 15 s and the trial's patch step, ECO stage and finishing 74 s; the rest went to the
+model's tests, the RTL's sign-off with coverage and mutants, the two equivalence runs, the early
+sign-off, the checks and the bad inputs, which print no times of their own.
 
 Not checked
 -----------
