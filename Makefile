@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/pfe
 RTL ?= $(sort $(wildcard rtl/*.sv))
-SDC_FILE ?= constraints/pfe_func.sdc
+SDC_FILE ?= constraints/pfe_func_1g2.sdc
 SIGNOFF_CONFIG ?= signoff/pfe.toml
+SIGNOFF_CONFIG_1G2 ?= signoff/pfe_1g2.toml
 THREADS := 4
 
 NETLIST := $(BUILD)/1_synth.v
@@ -99,9 +100,10 @@ equiv: $(PLACED).odb
 	$(call timed,equiv,$(EQUIV) --rtl "$(RTL)" --netlist $(PLACED).v --stages $(BUILD)/synth/stages \
 	  --platform $(PLATFORM_DIR) --work $(BUILD)/equiv --threads $(THREADS) > $(BUILD)/equiv.log 2>&1)
 
-# constraints and taps of the placed design, judged by sign-off
+# constraints and taps of the placed design, judged by sign-off at both grades
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG_1G2) --early $(PLACED).def --out $(BUILD)/early_1g2
 
 ci-flow: $(PLACED).odb check-floorplan
 
@@ -121,7 +123,7 @@ signoff-rtl:
 ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
 
 ci-release: final
-	$(MAKE) --no-print-directory keepout router-drc revision views-check trial test-trial
+	$(MAKE) --no-print-directory keepout router-drc revision views-check lef-pins test-lef-pins trial test-trial
 
 include flow/back.mk
 

@@ -113,7 +113,7 @@ if {[catch {
     }
   }
 
-  set report [open $build/loop_report.txt w]
+  set report [open $build/loop_report_$::sdc_grade.txt w]
   puts $report "path\tclass\tcheck\tcorner\tslack_ps\tcell_ps\twire_ps\tlaunch_latency_ps\tpoints\tvolts\tcelsius\tstart\tend"
 
   # worst path into each loop from each start class
@@ -181,12 +181,12 @@ if {[info exists report]} {
 }
 
 if {[llength $failures]} {
-  puts "loop_report: FAIL [join $failures {; }]"
+  puts "loop_report: FAIL at grade $::sdc_grade: [join $failures {; }]"
   exit 1
 }
 set parts {}
 dict for {key entries} $summary {
   lappend parts "$key: [join $entries {, }]"
 }
-puts "loop_report: PASS [join $parts {; }] ps"
+puts "loop_report: PASS at grade $::sdc_grade: [join $parts {; }] ps"
 exit 0

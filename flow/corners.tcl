@@ -39,8 +39,18 @@ foreach corner $corners {
 # same cell choice as the front of the flow
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
 
+# One layout serves two grades: the flow closes against the 1.2 GHz constraints (settings.tcl), and a
+# check that judges the layout at a grade names it in SDC_GRADE (1g1 for 1.1 GHz, 1g2 for 1.2 GHz).
+set sdc_grade [expr {[info exists ::env(SDC_GRADE)] ? $::env(SDC_GRADE) : $flow_grade}]
+if {$sdc_grade ni {1g1 1g2}} {
+  error "corners: no grade $sdc_grade, only 1g1 and 1g2"
+}
+
 proc mode_sdc {mode} {
-  return $::constraints/pfe_$mode.sdc
+  if {$::sdc_grade eq "1g1"} {
+    return $::constraints/pfe_$mode.sdc
+  }
+  return $::constraints/pfe_${mode}_$::sdc_grade.sdc
 }
 
 # The first mode takes the corners' scenes, and every other mode gets a scene at each corner.

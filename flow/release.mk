@@ -6,7 +6,7 @@ REVISION := 0x13
 RELEASE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: views picture signoff signoff-release back-checks loop-report clock-report vt-share keepout scan-shift xprop \
-  revision router-drc views-check test-back-checks
+  revision router-drc views-check lef-pins test-lef-pins test-back-checks
 
 define timed_in
 	@start=$$(date +%s); $(3) || { tail -40 $(1)/$(2).log; exit 1; }; \
@@ -20,7 +20,14 @@ $(VIEWS)/pfe_ss.lib: $(FINAL).ok flow/views.tcl flow/lef_open.py flow/settings.t
 $(VIEWS)/pfe_ff.lib: $(VIEWS)/pfe_ss.lib
 	$(call timed_in,$(BUILD),7_views_ff,$(RELEASE_ENV) CORNERS=ff STAGE_IN=$(FINAL).odb $(PNR) flow/views.tcl > $(BUILD)/7_views_ff.log 2>&1)
 
-views: $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib
+# the 1.1 GHz grade's constraints against the same tree
+GRADE_1G1_SDC := constraints/pfe_func.sdc constraints/pfe_shift.sdc
+
+$(VIEWS)/pfe_func.sdc: $(VIEWS)/pfe_ff.lib $(GRADE_1G1_SDC)
+	$(call timed_in,$(BUILD),7_views_sdc_1g1,$(RELEASE_ENV) CORNERS=ss SDC_GRADE=1g1 VIEWS_SDC_ONLY=1 STAGE_IN=$(FINAL).odb \
+	  $(PNR) flow/views.tcl > $(BUILD)/7_views_sdc_1g1.log 2>&1)
+
+views: $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib $(VIEWS)/pfe_func.sdc
 
 # picture of the final layout for the documents, drawn without a display
 $(BUILD)/layout.png: $(FINAL).ok flow/picture.tcl
@@ -42,21 +49,37 @@ signoff: final views picture check-floorplan
 	@status=0; $(MAKE) --no-print-directory back-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-release || status=1; exit $$status
 
+# Both grades judge the one build side by side, each in a folder of its own, so that neither waits
+# an hour for the other.
+SIGNOFF_OUT := build/signoff
+
+define signoff_timed
+	start=$$(date +%s); signoff run -j $(THREADS) $(1) --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).log 2>&1; status=$$?; \
+	  echo "signoff $(2) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(SIGNOFF_OUT)/times.txt; exit $$status
+endef
+
 signoff-release:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out build/signoff/pfe
+	@mkdir -p $(SIGNOFF_OUT)
+	@( $(call signoff_timed,$(SIGNOFF_CONFIG),pfe) ) & first=$$!; \
+	  ( $(call signoff_timed,$(SIGNOFF_CONFIG_1G2),pfe_1g2) ) & second=$$!; \
+	  wait $$first; status_1g1=$$?; wait $$second; status_1g2=$$?; \
+	  tail -n 2 $(SIGNOFF_OUT)/pfe.log $(SIGNOFF_OUT)/pfe_1g2.log; \
+	  test $$status_1g1 -eq 0 -a $$status_1g2 -eq 0
 
 # checks of the final layout, each ending in one result line
 # A check passes only when it exits with 0 and prints its result line.
 define layout_check
-	@$(RELEASE_ENV) STAGE_IN=$(FINAL).odb $(PNR) checks/$(1).tcl > $(BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -h '^$(1):' $(BUILD)/$(1).log && exit $$status; echo "$(1): FAIL no result, log $(BUILD)/$(1).log"; exit 1
+	@$(RELEASE_ENV) SDC_GRADE=$(2) STAGE_IN=$(FINAL).odb $(PNR) checks/$(1).tcl > $(BUILD)/$(1)_$(2).log 2>&1; status=$$?; \
+	  grep -h '^$(1):' $(BUILD)/$(1)_$(2).log && exit $$status; echo "$(1): FAIL no result, log $(BUILD)/$(1)_$(2).log"; exit 1
 endef
 
+# loops at both grades, the clock tree at the flow's
 loop-report: $(FINAL).ok
-	$(call layout_check,loop_report)
+	$(call layout_check,loop_report,1g1)
+	$(call layout_check,loop_report,1g2)
 
 clock-report: $(FINAL).ok
-	$(call layout_check,clock_report)
+	$(call layout_check,clock_report,1g2)
 
 vt-share: $(FINAL).ok
 	python3 checks/vt_share.py --def $(FINAL).def
@@ -68,9 +91,12 @@ scan-shift: $(FINAL).ok
 	python3 checks/scan_shift.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BUILD)/scan_shift
 
+# at the compute clock of each grade
 xprop: $(FINAL).ok
 	python3 checks/xprop.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
-	  --simulator "$(NETLIST_SIM)" --work $(BUILD)/xprop
+	  --simulator "$(NETLIST_SIM)" --period-ps 909 --work $(BUILD)/xprop_1g1
+	python3 checks/xprop.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --period-ps 833 --work $(BUILD)/xprop_1g2
 
 # ID register read from the final netlist, as built and with every revision bit moved to its other tie
 revision: $(FINAL).ok
@@ -83,12 +109,21 @@ router-drc: $(FINAL).ok
 	  grep -h '^router_drc:' $(BUILD)/router_drc.log && exit $$status; echo "router_drc: FAIL no result, log $(BUILD)/router_drc.log"; exit 1
 
 # hand-off views read back against the final netlist and its routed timing
-views-check: $(VIEWS)/pfe_ff.lib
-	@$(RELEASE_ENV) python3 checks/views_check.py --views $(VIEWS) --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
+views-check: $(VIEWS)/pfe_func.sdc
+	@$(RELEASE_ENV) python3 checks/views_check.py --views $(VIEWS) --modes func shift func_1g2 shift_1g2 --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
 	  --pnr "$(PNR)" --tech-lef $(TECH_LEF) > $(BUILD)/views_check.log 2>&1; status=$$?; \
 	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
 
-back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xprop revision views-check
+# the hand-off LEF's outline, pins and obstructions against release 1.3's, so that either layout fits the SoC
+LEF_PINS_REF := checks/release_1_3_lef_pins.txt
+
+lef-pins: $(VIEWS)/pfe_ss.lib
+	python3 checks/lef_pins.py --lef $(VIEWS)/pfe.lef --ref $(LEF_PINS_REF)
+
+test-lef-pins: $(VIEWS)/pfe_ss.lib
+	python3 tests/test_lef_pins.py --lef $(VIEWS)/pfe.lef --ref $(LEF_PINS_REF) --work $(BUILD)/bad_inputs/lef_pins
+
+back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xprop revision views-check lef-pins
 
 # every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell and
 # shapes in the keep-out or its band, a grid whose rows reach the band, a blockage that meets the
@@ -98,7 +133,7 @@ back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xpr
 # release 1.2.1's obstructions among them), a final layout with one spare moved, and the testbench
 # without its case folder
 BAD := $(BUILD)/bad_inputs
-test-back-checks: $(FINAL).ok $(VIEWS)/pfe_ff.lib $(KEEPOUT_BAND).tcl
+test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
 	@mkdir -p $(BAD)
 	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(FINAL).v > $(BAD)/chain_cut.v
 	! python3 checks/scan_shift.py --netlist $(BAD)/chain_cut.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
@@ -137,6 +172,7 @@ test-back-checks: $(FINAL).ok $(VIEWS)/pfe_ff.lib $(KEEPOUT_BAND).tcl
 	cd $(BAD)/loop_pattern && $(RELEASE_ENV) BUILD_DIR=. CONSTRAINTS_DIR=$(CURDIR)/constraints STAGE_IN=$(abspath $(FINAL)).odb \
 	  $(PNR) $(CURDIR)/checks/loop_report.tcl 2>&1 | grep '^loop_report: FAIL .*product_clr\* matches no register'
 	$(RELEASE_ENV) python3 tests/test_views_check.py --views $(VIEWS) --work $(BAD)/views --pnr "$(PNR)" --tech-lef $(TECH_LEF)
+	$(MAKE) --no-print-directory test-lef-pins
 	mkdir -p $(BAD)/digest
 	sed '0,/- spare_01_aoi21 \([^ ]*\) + FIXED ( \([0-9]*\) /s//- spare_01_aoi21 \1 + FIXED ( 0 /' $(FINAL).def > $(BAD)/digest/6_final.def
 	cp $(FINAL).v $(BAD)/digest/6_final.v

@@ -25,6 +25,10 @@ set m9_strap_pitch 5.4
 set macro_m5_strap_width 0.216
 set macro_m5_strap_pitch 4.32
 
+# grade
+# One layout serves the 1.1 GHz and the 1.2 GHz grade, and every stage closes against the faster one.
+set flow_grade 1g2
+
 # placement
 set place_density 0.65
 set min_signal_layer M2
