@@ -17,7 +17,8 @@ TRIAL_RTL := $(patsubst rtl/%,$(TRIAL_SRC)/rtl/%,$(RTL))
 TRIAL_NETLIST := $(TRIAL)/1_synth.v
 TRIAL_BAD := $(TRIAL)/bad_inputs
 
-.PHONY: trial trial-model trial-src trial-synth trial-stage trial-final trial-revision trial-paths trial-equiv test-trial
+.PHONY: trial trial-model trial-bench trial-src trial-synth trial-stage trial-final trial-revision trial-paths trial-equiv \
+  test-trial
 
 # release sources copied afresh and patched, with the cases from the patched generator
 $(TRIAL)/src.sha: $(SOURCES) $(TRIAL_PATCHES) flow/eco_patch.py FORCE
@@ -84,12 +85,23 @@ trial-equiv: $(TRIAL_FINAL).odb $(TRIAL_NETLIST)
 trial-model: $(TRIAL)/src.ok
 	python3 -m pytest -q -p no:cacheprovider $(TRIAL_SRC)/model
 
-trial: trial-model trial-final trial-revision trial-paths trial-equiv
+# the patched testbench on the patched RTL and the cases that the patch step regenerated, once
+# for each line of the bench in design.json
+TRIAL_BENCH_ARGS = --design design.json --bench $(TRIAL_SRC)/tb/pfe_tb.sv --cases $(TRIAL_SRC)/tests/cases \
+  --models $(CELL_MODELS) --sim-models $(sort $(wildcard sim/*.v)) --simulator "$(NETLIST_SIM)"
+
+trial-bench: $(TRIAL)/src.ok
+	$(call timed_in,$(TRIAL),bench,python3 checks/bench_runs.py $(TRIAL_BENCH_ARGS) --rtl $(TRIAL_RTL) --work $(TRIAL)/bench \
+	  > $(TRIAL)/bench.log 2>&1)
+	@grep -h '^bench_runs: [A-Z]' $(TRIAL)/bench.log
+
+trial: trial-model trial-bench trial-final trial-revision trial-paths trial-equiv
 
 # every trial check must fail on a bad input: a net of the patch missing from the netlist, a spare
 # kind that the layout lacks, tie moves that give another revision, a source patch whose outer
-# context line has changed, the base revision claimed for the trial's netlist, and the trial's
-# netlist with its spare inverter bypassed
+# context line has changed, the base revision claimed for the trial's netlist, the trial's
+# netlist with its spare inverter bypassed, and the patched bench's csr run on the release's RTL,
+# whose STATUS reads 1 when idle where the trial's reads 3
 test-trial: trial
 	@rm -rf $(TRIAL_BAD) && mkdir -p $(TRIAL_BAD)/eco_paths/eco
 	echo no_such_net > $(TRIAL_BAD)/eco_paths/eco/changed.txt
@@ -110,9 +122,12 @@ test-trial: trial
 	python3 checks/revision_eco.py --netlist $(TRIAL_FINAL).v --revision 0x13 --models $(CELL_MODELS) \
 	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(TRIAL_BAD)/revision_claimed 2>&1 | \
 	  grep '^revision_eco: FAIL built netlist reads ID 50460014, expected 50460013'
-	sed 's/\(_0617_ *(\.A(\)eco_running)/\1\\u_ahb_regs._0031_ )/' $(TRIAL_FINAL).v > $(TRIAL_BAD)/spare_bypassed.v
+	sed 's/\(_0618_ *(\.A(\)eco_running)/\1\\u_ahb_regs._0031_ )/' $(TRIAL_FINAL).v > $(TRIAL_BAD)/spare_bypassed.v
 	! cmp -s $(TRIAL_FINAL).v $(TRIAL_BAD)/spare_bypassed.v
 	! $(EQUIV) --rtl "$(TRIAL_RTL)" --netlist $(TRIAL_BAD)/spare_bypassed.v --stages $(TRIAL)/synth/stages \
 	  --platform $(PLATFORM_DIR) --work $(TRIAL_BAD)/equiv --threads $(THREADS) > $(TRIAL_BAD)/equiv.log 2>&1
 	grep -q 'hrdata\[1\]' $(TRIAL_BAD)/equiv.log
+	! python3 checks/bench_runs.py $(TRIAL_BENCH_ARGS) --rtl $(RTL) --only csr --work $(TRIAL_BAD)/bench > $(TRIAL_BAD)/bench.log 2>&1
+	grep '^bench_runs: FAIL 1 of 1 runs' $(TRIAL_BAD)/bench.log
+	grep '^ERROR at .*: STATUS when idle: read 00c gave 00000001, expected 00000003' $(TRIAL_BAD)/bench/run_1.log
 	@echo "test-trial: PASS every trial check failed on its bad input"
