@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-MODEL_MODE = "func"
+MODEL_MODES = ["func"]
 
 # pin edges and layers
 EDGES = [
@@ -645,6 +645,8 @@ def main():
                         help="flow settings holding the outline and keepout_size")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--model-modes", nargs="+", default=MODEL_MODES,
+                        help="modes, among --modes, under which the models are compared with the flat timing")
     parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
     parser.add_argument("--timeout", type=float, default=1800, help="s for one session")
     args = parser.parse_args()
@@ -673,7 +675,7 @@ def main():
             for mode in args.modes:
                 settings = {"VIEWS_SIDE": "flat", "MODES": mode, "CORNERS": corner,
                             "VIEWS_SDC": str((Path(args.views) / f"pfe_{mode}.sdc").resolve())}
-                if mode == MODEL_MODE:
+                if mode in args.model_modes:
                     pins = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]",
                                                  (Path(args.views) / f"pfe_{mode}.sdc").read_text())))
                     pin_list = Path(args.work) / f"reference_pins_{mode}.txt"
@@ -686,21 +688,23 @@ def main():
             report.append(f"inputs that meet no cell, left out as unconstrained endpoints: {' '.join(sorted(unused, key=str))}")
 
         # models against the flat timing, both under the same constraints
-        if MODEL_MODE in args.modes:
+        for mode in args.model_modes:
+            if mode not in args.modes:
+                raise ValueError(f"model mode {mode} is not among the modes {' '.join(args.modes)}")
             for corner in args.corners:
-                records = mode_records[(MODEL_MODE, corner)]
+                records = mode_records[(mode, corner)]
                 arrivals = {(pin, clock): (float(early), float(late)) for pin, clock, early, late in records.get("reference", [])}
-                target = Path(args.work) / f"compare_{MODEL_MODE}_{corner}.sdc"
-                comparison_sdc(Path(args.views) / f"pfe_{MODEL_MODE}.sdc", arrivals, target, failures)
-                common = {"MODES": MODEL_MODE, "CORNERS": corner, "VIEWS_SDC": str(target.resolve())}
-                flat = run_session(args, f"compare_flat_{corner}", dict(common, VIEWS_SIDE="flat"), times)
-                model = run_session(args, f"compare_model_{corner}",
+                target = Path(args.work) / f"compare_{mode}_{corner}.sdc"
+                comparison_sdc(Path(args.views) / f"pfe_{mode}.sdc", arrivals, target, failures)
+                common = {"MODES": mode, "CORNERS": corner, "VIEWS_SDC": str(target.resolve())}
+                flat = run_session(args, f"compare_flat_{mode}_{corner}", dict(common, VIEWS_SIDE="flat"), times)
+                model = run_session(args, f"compare_model_{mode}_{corner}",
                                     dict(common, VIEWS_SIDE="model", VIEWS_WRAPPER=str((Path(args.work) / "pfe_top.v").resolve())), times)
                 for (message,) in model.get("link_message", []):
                     failures.append(f"model at {corner}: {message}")
                 for (message,) in model.get("sdc_message", []):
                     failures.append(f"comparison constraints on the model at {corner}: {message}")
-                found = compare(corner, slacks(records), slacks(flat), slacks(model), args.tolerance, failures, rows)
+                found = compare(f"{mode} {corner}", slacks(records), slacks(flat), slacks(model), args.tolerance, failures, rows)
                 if abs(found[0]) >= abs(worst[0]):
                     worst = found
     except Exception as error:
@@ -708,11 +712,11 @@ def main():
 
     # report
     elapsed = time.monotonic() - start
-    report.append(f"\nmodel slack against flat slack in ps, mode {MODEL_MODE}, tolerance {args.tolerance} ps")
+    report.append(f"\nmodel slack against flat slack in ps, modes {' '.join(args.model_modes)}, tolerance {args.tolerance} ps")
     report.append("flat: the mode's SDC as written; compared: reference pins resolved at the corner, latency counted in "
                   "every maximum delay, read by both sides\n")
-    header = ("corner", "group", "check", "ports", "flat", "compared", "model", "largest", "at")
-    widths = [6, 18, 5, 5, 8, 8, 8, 7, 24]
+    header = ("mode, corner", "group", "check", "ports", "flat", "compared", "model", "largest", "at")
+    widths = [13, 18, 5, 5, 8, 8, 8, 7, 24]
     report.append("  ".join(f"{word:<{width}}" for word, width in zip(header, widths)))
     for row in rows:
         report.append("  ".join(f"{str(word):<{width}}" for word, width in zip(row, widths)))

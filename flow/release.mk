@@ -110,7 +110,7 @@ router-drc: $(FINAL).ok
 
 # hand-off views read back against the final netlist and its routed timing
 views-check: $(VIEWS)/pfe_func.sdc
-	@$(RELEASE_ENV) python3 checks/views_check.py --views $(VIEWS) --modes func shift func_1g2 shift_1g2 --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
+	@$(RELEASE_ENV) python3 checks/views_check.py --views $(VIEWS) --modes func shift func_1g2 shift_1g2 --model-modes func func_1g2 --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
 	  --pnr "$(PNR)" --tech-lef $(TECH_LEF) > $(BUILD)/views_check.log 2>&1; status=$$?; \
 	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
 
