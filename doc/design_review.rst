@@ -389,3 +389,66 @@ The plan was read against the released layout, its flow, the technology LEF and 
      - minor
      - Each condition has its own bad input: a shape on the top edge, one on the east edge, a cut and a cell for the GDS check, and an obstruction in the square, an opening elsewhere and an undefined layer for the LEF check. The notes say that M8 and M9 stay obstructed over the square.
      - ``make test-back-checks`` (R15)
+
+
+Release 1.4 plan
+================
+
+Release 1.4 is release 1.3's function (the same RTL, model, testbench and cases, ID 0x5046_0013) laid out again from the RTL and closed against 1.2 GHz (833 ps).
+The one layout is signed off at two grades, the grade being the clock at which the SoC runs the instance: ``signoff/pfe.toml`` at 1.1 GHz (909 ps) with its limits unchanged, and ``signoff/pfe_1g2.toml`` at 1.2 GHz with a design file and both modes' constraints of its own.
+Synthesis and every layout stage close against the 1.2 GHz constraints.
+The LEF keeps release 1.3's SIZE, pin shapes and obstructions, and the keep-out band, grid, macro placement, outline, spares and revision ties are kept in kind and placed anew for the new netlist.
+The plan was read against release 1.3's layout (run R15), its flow and the sign-off's rules before the work began, and rows P1 to P5 and L1 to L3 give that reading's findings.
+
+The plan expected to start from R15's layout less 76 ps, about -23 ps in the high requantization unit's product registers.
+That start did not occur, because synthesis now maps against 833 ps: the first placement met 833 ps (+21.1 ps in the flow's report, ideal clocks), and the first routed layout became the release with no further change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The 1.2 GHz grade's bench and power would run at 1.1 GHz. ``design.json`` gives ``clk`` 0.909 ns, the sign-off adds ``+period_ns`` of the design's first clock to each bench run, and the power check wants the SDC's period within 1% of the workload's. A configuration with 833 ps constraints and ``design.json`` would simulate at 909 ps, and its power check would fail on a workload 9% slower than the constraints.
+     - serious
+     - ``signoff/pfe_1g2.toml`` names its own design file, ``design_1g2.json``, with ``clk`` at 0.833 ns for period and target and the same sources, bench and cases. The locked bench takes ``+period_ns``, so the grade's runs also run the grade's clock ratio, about 3.0 to ``hclk``. The workload runs ``clk`` at 834 ps, the bench's 1 ps precision rounding the half period, within the power check's 1%.
+     - bench, power and ir of ``pfe_1g2`` in the full sign-off (R16)
+   * - P2
+     - The feature output's budget binds on ``m_axis_tready``. It arrives 455 ps after the edge and, through the load condition, drives the output registers' enables, the pointer and full flags, and the enable of the clock gate over the 160 data bits, which is clocked earlier than its flops. R15's placement put the path from ``m_axis_tready`` to ``back_idle`` at +90.4 ps at 909 ps with ideal clocks, about +14 ps at 833 ps.
+     - serious
+     - The ready input paths and the output-register paths are read and closed as one class, with the port registers at the mean clock arrival, and the port budget stays. Synthesis against 833 ps closed them with the rest: at the first placement the feature output unit's worst endpoint was ``u_feature_out.back_idle`` at +39.4 ps and the ``m_axis`` outputs kept +106.2 ps (placement report, ideal clocks, 833 ps), so no placement fence or manual sizing was needed. On the routed layout ``m_axis_tready`` keeps +48.1 ps at SS against the 1.2 GHz constraints.
+     - port items of the timing check at both grades, and the clocks check (R16)
+   * - P3
+     - ID would read 0x5046_0013 for two layouts, release 1.3's and release 1.4's, so software cannot tell them apart.
+     - serious
+     - No change. The revision field counts changes of function, and release 1.4 is release 1.3's function laid out again. The layouts are told apart by the digests of their final DEF and netlist (``flow/release_1_4.sha256`` for release 1.4). A metal-only change of release 1.4 moves the revision to 0x14.
+     - ID read of the final netlist in ``make ci`` (R16); the revision table of *Dapitan-PFE Interface*
+   * - P4
+     - The locked pending list holds the single row ``*``, and a locked row lets the project list any item that it matches, so any check of either configuration could stand open beside a locked bench.
+     - serious
+     - No change. The row is the lock's and stays. The project keeps no pending list of its own, the locked bench and cases stay equal to the lock, and a release needs SIGNOFF PASS with nothing open.
+     - the sign-off's lock check in every run; ``--release`` of both configurations (R16)
+   * - P5
+     - The integration notes would give the SoC's share of the 3% IR budget from the slower grade. One GDS serves both grades, and the block draws more at 1.2 GHz, so an SoC that runs the instance at 1.2 GHz and takes the share left by the 1.1 GHz drop could exceed 3%.
+     - serious
+     - The integration notes give the block's drop and the SoC's share from the 1.2 GHz figures, which bind for either grade: 1.34% on VDD and 1.33% on VSS at 41.35 mW (1.23% and 1.22% at 38.01 mW at 1.1 GHz), which leaves the SoC up to 1.65%.
+     - ir items of ``pfe_1g2`` (R16); *Dapitan-PFE Integration Notes*, section Placement in the SoC
+   * - L1
+     - Both modes' constraints at 1.1 GHz bound the crossings (and in the functional mode the resets) at 900 ps, beyond the 1.2 GHz grade's locked ``max_delay_ns`` of 0.833, so the 1.2 GHz grade cannot take either mode's SDC from the 1.1 GHz grade.
+     - minor
+     - The 1.2 GHz grade has both modes' SDC of its own (``pfe_func_1g2.sdc``, ``pfe_shift_1g2.sdc``) with every crossing and reset bound at 833 ps, and ``make ci`` runs the early sign-off of both configurations.
+     - early sign-off of both configurations in ``make ci``; timing of ``pfe_1g2`` in both modes (R16)
+   * - L2
+     - The accumulate loop is bound by cell delay (R15: 753 ps of cell, 3 ps of wire from its clear), so its levers are the clear's fan-out, the adder's sizing and SLVT. Its estimated +11 ps at 833 ps lies inside the 30 ps by which legalization alone moves it, so it is a path to close, not a margin.
+     - minor
+     - Closed by synthesis against 833 ps: on the final layout the loop keeps +75.1 ps at 833 ps from its clear (cell 672 ps, wire 4 ps), its worst start class, and +151.1 ps at 909 ps.
+     - loop report at both grades (R16)
+   * - L3
+     - Sign-off takes about twice as long with two configurations.
+     - minor
+     - ``make signoff`` runs both side by side, each in its own folder, and records the time of each in ``build/signoff/times.txt``.
+     - ``make signoff`` (R16)

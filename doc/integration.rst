@@ -3,7 +3,7 @@ Dapitan-PFE Integration Notes
 =============================
 
 The block is handed to SoC integration as a flat hard macro named ``pfe``.
-``make views`` writes every view of release 1.3 into ``build/pfe/views`` from the final layout, and ``make signoff`` rebuilds them from a clean checkout.
+``make views`` writes every view of release 1.4 into ``build/pfe/views`` from the final layout, and ``make signoff`` rebuilds them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -16,31 +16,70 @@ The block is handed to SoC integration as a flat hard macro named ``pfe``.
    * - ``pfe.lef``
      - abstract, 191.97 x 143.91 um, signal pins on M4 (west and east edges) and M5 (north edge), supply straps on M9, open in the southwest square below M8 (`Placement in the SoC`_)
    * - ``pfe_ss.lib``, ``pfe_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session of its own from constraints without driving cells
+     - timing models at SS (0.63 V, 100 C) and FF, each written in a session of its own from constraints without driving cells, one set for both grades
    * - ``pfe.v``
      - final netlist, scan chains stitched
    * - ``pfe.spef``
      - parasitics of the routed layout (the kit has one set of extraction rules, so one file serves both corners)
    * - ``pfe_func.sdc``, ``pfe_shift.sdc``
-     - constraints of the functional and scan shift modes
+     - constraints of the functional and scan shift modes at the 1.1 GHz grade (``clk`` at 909 ps)
+   * - ``pfe_func_1g2.sdc``, ``pfe_shift_1g2.sdc``
+     - constraints of the functional and scan shift modes at the 1.2 GHz grade (``clk`` at 833 ps)
 
 Figures that rest on the SRAM macros (their timing, power and the timing models built on them) are estimates, because the macros have typical views only.
-The constraints of both modes derate the macros' timing by 10% at SS and FF.
+The constraints of both modes at both grades derate the macros' timing by 10% at SS and FF.
 
 The timing models agree with the flat timing of the routed block when they are read with the block's own derates in force (5% on cells and nets, 10% on the macros), so the SoC's timing applies its usual derates to the block's arcs as well.
 Each model counts the block's clock tree into its arcs, so the SoC's timing adds no latency at the block's clock pins, while its clock tree builder takes the mean insertion delay of `Clocks and resets`_ as each pin's own delay to balance the block's registers with its own.
-The resets' maximum delay of 0.9 ns ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted (R15 slack at SS: 568 ps flat, 715 ps in the model).
+The resets' maximum delay, 0.9 ns at the 1.1 GHz grade and 833 ps at the 1.2 GHz grade, ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted.
+The slack of ``rst_n`` at SS is 565 ps flat and 693 ps in the model at 0.9 ns (run R16), and 498 ps flat and 626 ps in the model at 833 ps (the views check of commit 88bbabe, on the release's layout).
+
+
+Grades
+======
+
+Release 1.4 is one layout signed off at two grades.
+The grade is the clock at which the SoC runs the instance, and the SoC reads the constraints of that grade.
+The GDS, the LEF, the netlist, the parasitics and the two timing models are one set for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 18 18
+
+   * - Grade
+     - ``clk``
+     - Constraints
+     - Crossing and reset bound
+     - Rate
+   * - 1.1 GHz
+     - 909 ps
+     - ``pfe_func.sdc``, ``pfe_shift.sdc``
+     - 0.9 ns
+     - 22.9 M points/s
+   * - 1.2 GHz
+     - 833 ps
+     - ``pfe_func_1g2.sdc``, ``pfe_shift_1g2.sdc``
+     - 833 ps
+     - 25.0 M points/s
+
+The two pairs differ only in the compute period and in the maximum delays of the crossings and resets, which the 1.2 GHz grade holds to one compute period in both modes.
+The uncertainty on ``clk`` (27 ps for setup, 8 ps for hold), the OCV, ``hclk`` at 2.5 ns and the port delays are the same, and the port delays are absolute (`Port budgets`_).
+Synthesis and every layout stage closed the layout against the 1.2 GHz constraints, so the 1.1 GHz grade keeps 76 ps more setup slack: +109.1 ps at SS at 1.1 GHz and +33.1 ps at 1.2 GHz, with +11.1 ps of hold at FF at both (run R16).
+
+Release 1.4 fits the SoC as release 1.3 did.
+Its LEF has the SIZE, pin shapes and obstructions of release 1.3's LEF, which ``checks/lef_pins.py`` holds in ``make ci`` against ``checks/release_1_3_lef_pins.txt``, a committed copy of those sections of release 1.3's LEF.
+Everything inside the outline is placed and routed anew, the spares and the revision ties included.
 
 
 Checks of the views
 ===================
 
-``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R15, all passed):
+``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R16, all passed):
 
-- Each of the 354 ports of ``pfe.v`` is in ``pfe.lef``, both timing models and the SDC of both modes, with the same direction and width, and each LEF pin lies on the edge given in `Pin map`_.
+- Each of the 354 ports of ``pfe.v`` is in ``pfe.lef``, both timing models and the SDC of both modes at both grades, with the same direction and width, and each LEF pin lies on the edge given in `Pin map`_.
 - ``pfe.lef``, read by OpenROAD's LEF reader after the kit's own technology LEF, gives no message about a layer or any error, and its obstructions cover the outline except the 18 x 18 um square on the implant layers, M1 to M7 and V1 to V6, and the whole outline on V7 to M9, with nothing inside the square on the open layers.
-- The SDC of each mode, read on ``pfe.v`` with ``pfe.spef`` at SS and at FF, gives no message and leaves no endpoint unconstrained.
-- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints. The largest difference in run R15 was 0.6 ps (``m_axis_tready``, setup at FF). The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
+- The SDC of each mode at each grade, read on ``pfe.v`` with ``pfe.spef`` at SS and at FF, gives no message and leaves no endpoint unconstrained.
+- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints, the functional mode's at each grade. The largest difference was 0.6 ps (``hrdata[28]``, setup at SS) at 1.1 GHz in run R16, and the same at 1.2 GHz in the views check of commit 88bbabe, which added the second grade's comparison. The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
 
 The check was seen to fail on eleven doctored copies of the views: a LEF pin dropped, a setup arc 50 ps late, a clock-to-output that counts the clock port's driver, the SS model given as the FF one, an SDC line that names a pin that does not exist, a scan output without its delay, the parasitics missing, an M3 obstruction reaching 0.5 um into the square, the square left open on M8, an OVERLAP shape, and release 1.2.1's obstructions over the whole outline.
 
@@ -52,7 +91,8 @@ Pin map
 
 Signal pins are 24 nm wide and 84 nm deep, on M4 along the west and east edges and on M5 along the north edge.
 The south edge has none.
-Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R15 gives them, unchanged since release 1.0.
+Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R16 gives them, unchanged since release 1.0.
+The LEF pin check holds every pin shape equal to release 1.3's (`Grades`_).
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +147,9 @@ Positions are the pin centers in um from the block's lower left corner, as ``pfe
 Spare cells
 ===========
 
-The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all, placed in the base layers of release 1.3 (run R15), all of them free.
-They are 1.51% of the 37,060 standard cells placed before them and take 68.3 um2.
-With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.36% to 51.62%.
+The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all, placed in the base layers of release 1.4 (run R16), all of them free.
+They are 1.49% of the 37,636 standard cells placed before them and take 68.32 um2.
+With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.48% to 51.74%.
 The stage ``3_4_spares`` adds them after placement and before the clock tree, and the tree stage starts from its database.
 
 Each cluster has the same mix, chosen for the fixes that this design is likely to need.
@@ -188,11 +228,11 @@ They are in no scan chain.
 The stage counts the placed standard cells in a grid of 8 by 6 regions of 23.73 x 23.62 um over the core and shares the clusters among the regions in proportion, by largest remainder.
 A region that takes two clusters is cut into equal shares of its cells along its longer side.
 Each cluster goes to the placed cell nearest the centre of mass of its share, so no cluster lands in the keep-out, on a macro or in a channel without logic, and the legalizer then places its cells on free sites around that point.
-The 26 regions not listed below hold no cluster.
+The 25 regions not listed below hold no cluster.
 Most of them lie under the SRAM banks or the weight memory, and the others hold too little logic for a whole cluster.
 Positions are the centres of each cluster's cells in um from the block's lower left corner.
 
-.. list-table:: Clusters by region (run R15)
+.. list-table:: Clusters by region (run R16)
    :header-rows: 1
    :widths: 10 18 18 10 10 44
 
@@ -202,138 +242,144 @@ Positions are the centres of each cluster's cells in um from the block's lower l
      - Cells
      - Clusters
      - Cluster positions
-   * - 0,2
-     - 1.1 to 24.8
-     - 48.3 to 72.0
-     - 694
-     - 1
-     - 01 (16.5, 65.5)
    * - 0,3
      - 1.1 to 24.8
      - 72.0 to 95.6
-     - 1721
-     - 2
-     - 02 (13.1, 84.6), 03 (20.6, 84.2)
+     - 1601
+     - 1
+     - 01 (16.9, 84.4)
    * - 1,2
      - 24.8 to 48.5
      - 48.3 to 72.0
-     - 1697
-     - 1
-     - 04 (38.7, 61.3)
+     - 1787
+     - 2
+     - 02 (30.2, 60.6), 03 (42.1, 59.3)
    * - 1,3
      - 24.8 to 48.5
      - 72.0 to 95.6
-     - 2027
+     - 2229
      - 2
-     - 05 (30.8, 83.3), 06 (42.5, 82.1)
+     - 04 (30.6, 85.3), 05 (42.1, 83.7)
    * - 2,2
      - 48.5 to 72.3
      - 48.3 to 72.0
-     - 1913
+     - 1934
      - 2
-     - 07 (53.4, 60.3), 08 (64.6, 59.9)
+     - 06 (55.0, 61.3), 07 (66.1, 62.0)
    * - 2,3
      - 48.5 to 72.3
      - 72.0 to 95.6
-     - 1852
-     - 2
-     - 09 (53.7, 84.0), 10 (64.2, 83.3)
+     - 1533
+     - 1
+     - 08 (58.6, 81.1)
    * - 4,1
      - 96.0 to 119.7
      - 24.7 to 48.3
-     - 578
+     - 796
      - 1
-     - 11 (116.3, 33.5)
+     - 09 (117.2, 35.9)
+   * - 4,3
+     - 96.0 to 119.7
+     - 72.0 to 95.6
+     - 594
+     - 1
+     - 10 (115.9, 83.0)
    * - 4,4
      - 96.0 to 119.7
      - 95.6 to 119.2
-     - 1617
+     - 1562
      - 1
-     - 12 (107.4, 106.7)
+     - 11 (107.9, 107.2)
    * - 5,0
      - 119.7 to 143.4
      - 1.1 to 24.7
-     - 938
+     - 1188
      - 1
-     - 13 (130.3, 19.3)
+     - 12 (131.1, 18.9)
    * - 5,1
      - 119.7 to 143.4
      - 24.7 to 48.3
-     - 1808
+     - 1747
      - 2
-     - 14 (125.8, 32.9), 15 (137.2, 35.1)
+     - 13 (124.6, 34.8), 14 (137.9, 34.2)
    * - 5,2
      - 119.7 to 143.4
      - 48.3 to 72.0
-     - 1205
+     - 1262
      - 1
-     - 16 (130.8, 61.3)
+     - 15 (131.2, 60.5)
    * - 5,3
      - 119.7 to 143.4
      - 72.0 to 95.6
-     - 1105
+     - 889
      - 1
-     - 17 (130.8, 81.0)
+     - 16 (125.4, 84.4)
    * - 5,4
      - 119.7 to 143.4
      - 95.6 to 119.2
-     - 1240
+     - 1267
      - 1
-     - 18 (130.6, 107.7)
+     - 17 (130.8, 106.9)
    * - 6,0
      - 143.4 to 167.2
      - 1.1 to 24.7
-     - 666
+     - 687
      - 1
-     - 19 (152.2, 20.2)
+     - 18 (151.6, 18.9)
    * - 6,1
      - 143.4 to 167.2
      - 24.7 to 48.3
-     - 2236
+     - 2145
      - 2
-     - 20 (149.3, 36.6), 21 (161.4, 37.5)
+     - 19 (149.2, 36.2), 20 (160.5, 37.4)
    * - 6,2
      - 143.4 to 167.2
      - 48.3 to 72.0
-     - 1968
+     - 1921
      - 2
-     - 22 (150.2, 60.8), 23 (161.1, 60.3)
+     - 21 (152.5, 61.0), 22 (161.3, 60.1)
    * - 6,3
      - 143.4 to 167.2
      - 72.0 to 95.6
-     - 1939
+     - 1822
      - 2
-     - 24 (151.3, 83.8), 25 (160.7, 84.1)
+     - 23 (151.1, 83.3), 24 (162.9, 84.9)
    * - 6,4
      - 143.4 to 167.2
      - 95.6 to 119.2
-     - 2004
+     - 2070
      - 2
-     - 26 (149.8, 109.1), 27 (162.5, 109.2)
+     - 25 (151.6, 108.5), 26 (162.9, 106.9)
+   * - 6,5
+     - 143.4 to 167.2
+     - 119.2 to 142.8
+     - 625
+     - 1
+     - 27 (157.7, 123.1)
    * - 7,1
      - 167.2 to 190.9
      - 24.7 to 48.3
-     - 1240
+     - 1457
      - 1
-     - 28 (179.4, 41.2)
+     - 28 (178.5, 39.0)
    * - 7,2
      - 167.2 to 190.9
      - 48.3 to 72.0
-     - 1729
+     - 1796
      - 2
-     - 29 (172.4, 59.7), 30 (184.8, 60.2)
+     - 29 (172.1, 60.2), 30 (184.5, 60.6)
    * - 7,3
      - 167.2 to 190.9
      - 72.0 to 95.6
-     - 1793
+     - 1798
      - 2
-     - 31 (171.9, 83.6), 32 (185.6, 83.7)
+     - 31 (172.9, 83.3), 32 (184.2, 83.6)
    * - 7,4
      - 167.2 to 190.9
      - 95.6 to 119.2
-     - 1475
+     - 987
      - 1
-     - 33 (175.8, 104.9)
+     - 33 (175.6, 104.8)
 
 ``build/pfe/3_4_spares.txt`` gives these figures for each build, and ``build/pfe/3_4_spares.tsv`` lists every spare with its cell, position and cluster.
 
@@ -341,8 +387,9 @@ Revision ties
 =============
 
 Each bit of the revision field of ID (*Dapitan-PFE Interface*, section Block identity) has a high and a low tie, ``u_ahb_regs.u_revision.bitI_tie_hi`` and ``u_ahb_regs.u_revision.bitI_tie_lo``, of which only one drives a load.
-Release 1.3 reads revision 0x13, so bits 0, 1 and 4 use their high ties and the other bits their low ties.
+Releases 1.3 and 1.4 read revision 0x13, so bits 0, 1 and 4 use their high ties and the other bits their low ties.
 The spare stage places the open tie on a site that abuts the driving one, in the same row or in the row above or below, and fixes both with dont_touch.
+Where no such site is free, the legalizer moves the open tie to the nearest free site: in run R16 bit 6's open tie lies in the row below, 0.108 um to the side of its driving tie, and the other seven abut theirs.
 A metal change sets a bit by moving its net from one tie to the other.
 The stage stops when any of the 16 ties is missing or when a bit has not exactly one tie that drives a load.
 The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460013 and 0x504600EC.
@@ -366,7 +413,7 @@ The timer lists the spare flops' clock pins as unclocked register pins when ``pf
 Metal changes
 =============
 
-A metal-only change of release 1.3 keeps every layer of the final database but the metal that it routes.
+A metal-only change of release 1.4 keeps every layer of the final database but the metal that it routes.
 Its RTL, testbench and model changes are written as patches against the release's sources, and ``flow/eco_patch.py`` applies them with ``--fuzz=0`` to a fresh copy and regenerates the cases there.
 The stage ``5_5_eco`` (``flow/metal_eco.py``) applies an edit list of reconnections, spares and tie moves to the final DEF.
 Each spare is the free one of its kind nearest the mean place of the pins that it serves, taken in the order of the list.
@@ -375,9 +422,10 @@ The stage stops unless cells, pins, supply wiring and every other net, the clock
 
 ``make ci`` runs this on every build of the release through the trial change in ``tests/cases/eco_trial``, which is never shipped.
 The trial makes STATUS bit 1 read 1 while the engine is stopped, and moves the revision to 0x14.
-It takes one spare inverter (``spare_12_inverter_1``, 13.1 um from the running status's synchronizer), reconnects the read path's inverter to it and moves three ties, and the stage routes 9 nets on M1 to M5 with no router violation.
-``make trial`` then reads ID 0x50460014 from the trial's netlist, reports the paths through the changed nets (+2139.9 ps setup at SS, +23.0 ps hold at FF), and proves the trial's final netlist equal to its synthesized patched RTL.
-A real change is written the same way, its edit list naming nets of the release's final netlist, which ``flow/release_1_3.sha256`` holds fixed.
+It takes one spare inverter, reconnects the read path's inverter to it and moves three ties.
+On release 1.4's layout (``make trial`` on the working build, whose final DEF and netlist are the release's) the spare was ``spare_11_inverter_2``, 13.6 um from the running status's synchronizer and read inverter, the stage routed 9 nets on M1 to M5 with no router violation, and the paths through the changed nets kept +2141.7 ps of setup at SS and +24.6 ps of hold at FF. The changed wiring crosses DRC windows 209, 210, 229, 230 and 231.
+``make trial`` runs the patched testbench on the patched RTL, reads ID 0x50460014 from the trial's netlist, reports the paths through the changed nets, and proves the trial's final netlist equal to its synthesized patched RTL.
+A real change is written the same way, its edit list naming nets of the release's final netlist, which ``flow/release_1_4.sha256`` holds fixed.
 
 Placement in the SoC
 ====================
@@ -424,8 +472,9 @@ An OVERLAP shape cannot be added to the LEF either, since OpenROAD's LEF reader 
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``).
 The SoC grid must join every strap.
-The block's own static drop, fed over all its straps, is 1.24% on VDD and 1.22% on VSS at 37.88 mW (run R15).
-Of the 3% allowed per rail, the SoC's grid and bumps may therefore take up to 1.76%.
+One GDS serves both grades, and the block draws more at 1.2 GHz, so the 1.2 GHz figures bind whichever grade the SoC runs the instance at.
+The block's own static drop at 1.2 GHz, fed over all its straps, is 1.34% on VDD and 1.33% on VSS at 41.35 mW, against 1.23% and 1.22% at 38.01 mW at 1.1 GHz (run R16, workload at TT).
+Of the 3% allowed per rail, the SoC's grid and bumps may therefore take up to 1.65% (3% less the block's 1.3446% on VDD at 1.2 GHz, rounded down).
 
 
 Clocks and resets
@@ -440,17 +489,18 @@ Clocks and resets
      - Insertion delay at SS
      - Insertion delay at FF
    * - ``clk``
-     - 909 ps
-     - 191 to 210 ps, mean 204 ps
-     - 118 to 130 ps, mean 127 ps
+     - 909 ps (1.1 GHz grade), 833 ps (1.2 GHz grade)
+     - 198 to 220 ps, mean 213 ps
+     - 122 to 139 ps, mean 132 ps
    * - ``hclk``
      - 2.5 ns
-     - 131 to 137 ps, mean 135 ps
-     - 78 to 85 ps, mean 83 ps
+     - 129 to 136 ps, mean 134 ps
+     - 79 to 84 ps, mean 83 ps
 
-The ranges are those of the clock report of run R15, over every register and both gated and free branches, and the means are the sign-off's mean clock arrival at the registers.
+The ranges are those of the clock report of run R16, over every register and both gated and free branches, and the means are the sign-off's mean clock arrival at the registers.
+The tree is one for both grades, so its delays are the same at either.
 
-The two clocks are asynchronous. Every crossing between them is synchronized inside the block and bounded by a maximum delay of 0.9 ns.
+The two clocks are asynchronous. Every crossing between them is synchronized inside the block and bounded by a maximum delay of 0.9 ns at the 1.1 GHz grade and 833 ps at the 1.2 GHz grade.
 Its port budgets count from the mean clock arrival at the port registers, so the SoC should balance its own registers on these ports to that arrival.
 
 Each reset (``rst_n`` and ``hresetn``) is asserted asynchronously and released through a synchronizer inside the block.
@@ -482,6 +532,8 @@ Port budgets
      - both, at 100 MHz
 
 The budgets assume a driver no stronger than ``BUFx4_ASAP7_75t_R`` and a load of 10 fF on each output.
+They are absolute and the same at both grades, so at 1.2 GHz they leave the block 76 ps less of the ``clk`` cycle.
+The tightest is ``m_axis_tready``, which enables the output registers and the clock gate over the feature data: its path keeps +48.1 ps of setup at SS at 1.2 GHz and +124.1 ps at 1.1 GHz (run R16).
 Every switching port meets exactly one buffer inside the block.
 
 

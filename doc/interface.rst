@@ -28,7 +28,7 @@ Every output comes straight from a register, except ``scan_out``, which stays lo
      - 1
      -
      - north
-     - compute clock, 909 ps
+     - compute clock, 909 ps (1.1 GHz grade) or 833 ps (1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -205,6 +205,9 @@ Every output comes straight from a register, except ``scan_out``, which stays lo
    * - all ports in scan shift
      - 10 ns on both clocks
      - 4 ns
+
+The delays are absolute and the same at both grades of the compute clock.
+The grade is the clock at which the SoC runs the block, 1.1 GHz (909 ps) or 1.2 GHz (833 ps), and one layout serves both (*Dapitan-PFE Integration Notes*, section Grades).
 
 
 Clocks and resets
@@ -425,9 +428,15 @@ Block identity
 ID reads the same value at any time, whatever the state of the compute domain.
 Its part number is fixed in the RTL and the base layers.
 Its revision is ``{major, minor}``, four bits each.
-Release 1.3 reads 0x13. Earlier releases read their own revision, as the table below gives.
+Releases 1.3 and 1.4 read 0x13. Earlier releases read their own revision, as the table below gives.
 Each revision bit comes from one of two tie cells, one of each value, placed side by side in the layout.
 A later revision that changes only metal moves the bit's connection to the other tie, so software can tell it from the base release.
+
+The revision counts changes of function, not layouts.
+Release 1.4 is release 1.3's function (the same RTL, model and testbench), laid out again on every layer and closed at 1.2 GHz.
+Software finds the same block, so ID stays 0x5046_0013.
+The two layouts are told apart by the digests of their final DEF and netlist, release 1.3's in ``runs/r15_release.rst`` and release 1.4's in ``flow/release_1_4.sha256``, not by a register.
+A metal-only change of release 1.4 would read 0x14.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +461,7 @@ A later revision that changes only metal moves the bit's connection to the other
    * - [3:0]
      - minor revision
      - 3
-     - release 1.3, built on all layers
+     - release 1.3, built on all layers, and release 1.4, its function laid out again
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +482,9 @@ A later revision that changes only metal moves the bit's connection to the other
    * - 1.3
      - 0x5046_0013
      - all layers: 1.2's change in the RTL, and the southwest keep-out open to the SoC with a clearance band
+   * - 1.4
+     - 0x5046_0013
+     - same function as 1.3, a new layout on every layer closed at 1.2 GHz and signed off at 1.1 and 1.2 GHz; told apart from 1.3 by its digests, not by ID
 
 Weight memory window
 --------------------

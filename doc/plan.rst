@@ -6,7 +6,8 @@ Dapitan-PFE turns the point stream of a 128-ring lidar into 64 INT8 features per
 Points are binned into a range image that holds a rolling window of 32 azimuth columns.
 As column pairs leave the window, the 3x3 neighborhood of each valid pixel is encoded as 24 INT8 inputs, and a 24-by-64 layer with requantization turns them into the features.
 The block is one flat hard macro on ASAP7 with the top module ``pfe``.
-It is closed at 1.1 GHz at SS, 0.63 V and 100 C with 5% OCV, and for hold also at FF.
+It is closed at 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5% OCV, and for hold also at FF.
+From release 1.4 the one layout is signed off at two grades, 1.1 GHz (909 ps) and 1.2 GHz (833 ps), the grade being the clock at which the SoC runs the instance (see `Clocks`_).
 Ports, formats and registers are specified in *Dapitan-PFE Interface*.
 
 
@@ -20,7 +21,7 @@ Each point leaves on the east AXI4-Stream port as four 128-bit beats.
 
 The lane array sets the rate.
 A point takes 24 x ceil(64/LANES) cycles, which is 48 cycles at the built size of 32 lanes.
-At 1.1 GHz that gives 22.9 M points/s, against the sensor's peak of 13.1 M pixels/s, a margin of 75%.
+At 1.1 GHz that gives 22.9 M points/s and at 1.2 GHz 25.0 M points/s, against the sensor's peak of 13.1 M pixels/s, margins of 75% and 91%.
 Binning accepts up to one point per cycle and is not the limit.
 
 LANES is a parameter, but only 32 is built and verified.
@@ -46,7 +47,7 @@ Clocks
      - Logic
    * - compute
      - ``clk``
-     - 909 ps (1.1 GHz)
+     - 909 ps (1.1 GHz) and 833 ps (1.2 GHz grade)
      - 10 ns
      - 27 ps
      - 8 ps
@@ -58,6 +59,11 @@ Clocks
      - 75 ps
      - 8 ps
      - AHB-Lite subordinate, control and status registers, weight staging register
+
+One layout serves two grades of the compute clock, 909 ps (1.1 GHz) and 833 ps (1.2 GHz), and the SoC runs each instance at one of them.
+Synthesis and every layout stage close against the 1.2 GHz constraints, and the layout is signed off at both grades, each with constraints of its own for both modes.
+The grades differ only in the compute period and in the maximum delays of the crossings and resets, which are 900 ps at 1.1 GHz and 833 ps at 1.2 GHz.
+Uncertainty, OCV, the fabric clock and the port delays, which are absolute, are the same at both.
 
 The two clocks are asynchronous.
 A single bit crosses through ``pfe_sync_bit`` (two flops).
@@ -154,7 +160,7 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 909 ps and 2.5 ns
+     - 909 ps or 833 ps by grade, and 2.5 ns
      - both set by case analysis
    * - ``shift``
      - 1
@@ -687,6 +693,8 @@ The flop figures are for an LVT scan flop at SS from the kit's Liberty at modera
    * - left for logic and wire
      - about 746
 
+At the 1.2 GHz grade the period is 833 ps, and about 670 ps is left for logic and wire.
+
 The depth-test loop runs from its decision register through the newest-match select over up to seven 11-bit compares, the 17-bit {valid, range} compare and the half select, back to the register.
 The accumulate loop runs from the accumulator through the 24-bit add and the clear select, back to the accumulator.
 Both loops are short in logic, so placement decides them.
@@ -809,5 +817,5 @@ The asynchronously cleared flops of the reset synchronizers stay out of the chai
 Cells may be LVT without limit, and SLVT cells must stay at or below 28% of the cell count, which is the product's leakage budget.
 
 Static IR drop must stay within 3% of the supply on each rail.
-Each image bank counts 1.5 mW and the weight macro 3 mW.
+Each image bank counts 1.5 mW and the weight macro 3 mW at 1.1 GHz, and the 1.2 GHz grade scales them with the clock to 1.64 mW and 3.28 mW.
 Sign-off adds this figure to the clock energy of the SRAM Liberty, about 43 mW in place of 15 mW in total, and the grid is sized for the figure that sign-off counts.

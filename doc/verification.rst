@@ -10,15 +10,21 @@ A pair is cleared only after its successor has been gathered, and a pair that he
 ``model/gen_cases.py`` writes the inputs, the expected streams and the extra host transfers of every run into ``tests/cases``, and the model's own arithmetic, window rules and register map are tested by ``model/test_model.py``.
 
 The testbench (``tb/pfe_tb.sv``) drives the point port, the feature port and an AHB-Lite manager with pipelined address and data phases.
-The two clocks run at 909 ps and 2.5 ns with a phase that the seed moves.
+The compute clock runs at the period that the sign-off gives every run as ``+period_ns``, the first clock of the configuration's design file: 909 ps for the 1.1 GHz grade and 833 ps for the 1.2 GHz grade.
+``hclk`` runs at 2.5 ns at both grades with a phase that the seed moves, so the ratio of the clocks is about 2.75 at 1.1 GHz and 3.0 at 1.2 GHz.
+With the bench's time precision of 1 ps the half periods of 454.5 and 416.5 ps become 455 and 417 ps, so ``clk`` runs at 910 ps and 834 ps, which the sign-off's bench and power checks accept.
 Each run compares every output beat (data, TUSER and last) in order with the model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-The sign-off configuration ``signoff/pfe.toml`` verifies the RTL in ``rtl/`` with ``tb/pfe_tb.sv``, the cases in ``tests/cases`` and the model in ``model/``.
-``make ci`` runs its lock, design, bench, coverage and mutant checks, and ``make signoff`` runs every check.
+The sign-off configuration ``signoff/pfe.toml`` verifies the RTL in ``rtl/`` with ``tb/pfe_tb.sv``, the cases in ``tests/cases`` and the model in ``model/`` at the 1.1 GHz grade, with ``design.json``.
+``signoff/pfe_1g2.toml`` verifies the same sources, bench, cases and model at the 1.2 GHz grade, with ``design_1g2.json``, which differs from ``design.json`` only in the compute clock (833 ps for period and target) and the constraints that it names.
+``make ci`` runs the lock, design, bench, coverage and mutant checks of ``signoff/pfe.toml`` and the early sign-off of both configurations, and ``make signoff`` runs every check of both, side by side.
 The testbench expects ID 0x5046_0013 and takes its case folder from ``+cases`` when a run gives one (``tests/cases`` otherwise), and every run stops with ``no case files`` when that folder is missing or holds no ``host.hex``.
 
 The trial metal change in ``tests/cases/eco_trial`` has its own patched copy of the RTL, testbench and model in ``build/pfe_trial/src``, made by the patch step.
-``make trial`` runs the patched model's tests and proves the trial's final netlist equal to the patched RTL, but the patched testbench is not part of any configuration, since the trial is never shipped.
+``make trial``, which ``make ci`` runs, runs the patched model's tests, runs the patched testbench on the patched RTL, and proves the trial's final netlist equal to the patched RTL.
+The patched testbench runs in the target ``trial-bench`` (``flow/trial.mk``) with the project's simulator, outside the sign-off, since the trial is never shipped and belongs to no configuration.
+It runs every run of the bench in ``design.json`` with the first clock's period added as the sign-off adds it, on the cases that the patch step regenerated, and passes only when each run exits 0 with ``BENCH PASS``.
+``make test-trial``, also in ``make ci``, runs its csr run on the release's RTL and sees it fail, because the release's STATUS reads 1 when idle where the trial's reads 3.
 
 
 Runs
@@ -133,6 +139,7 @@ Results
 
 All figures are from run R15, the sign-off of release 1.3, with the unaligned-transfer cases of the csr, random and reset_fabric runs.
 They equal those of R14, whose shipped testbench on the patched RTL was the same code.
+Release 1.4 has the same RTL, testbench and cases, and its sign-off (run R16) gave the same figures in both configurations, at 910 ps for the 1.1 GHz grade and at 834 ps for the 1.2 GHz grade.
 Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines and 443 of 449 branches before the ID register and the new reset bypass.
 
 .. list-table::
@@ -162,7 +169,7 @@ Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines an
      - 14 of 20
 
 The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
-The five branches left uncovered (run R15, as in R12 to R14) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
+The five branches left uncovered (runs R15 and R16, as in R12 to R14) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
 
 Mutants that survive
 ====================
@@ -319,13 +326,13 @@ Each one was seen to fail on a bad input.
      - a pattern shifted through every chain of the final netlist comes out after the chain length
      - a netlist with one chain cut, and one with a scan enable pin tied to another input
    * - ``checks/xprop.py``
-     - no control output is unknown after both resets in a four-state netlist simulation
+     - no control output is unknown after both resets in a four-state netlist simulation, run at each grade's compute clock (``--period-ps 909`` and ``--period-ps 833``, both in ``make signoff``'s back-checks)
      - a netlist with ``rst_n`` left open
    * - ``checks/loop_report.tcl``
-     - setup at SS and hold at FF into the two one-cycle loops and the weight bus, from each start class (the loop register, its clear or control, its data), with cell and wire delay apart
+     - setup at SS and hold at FF into the two one-cycle loops and the weight bus, from each start class (the loop register, its clear or control, its data), with cell and wire delay apart, at each grade (``SDC_GRADE`` 1g1 and 1g2, ``build/pfe/loop_report_1g1.txt`` and ``loop_report_1g2.txt``)
      - a missing database, and a start pattern that matches no register
    * - ``checks/clock_report.tcl``
-     - skew and insertion delay of each clock, for gated and free branches apart, and the flops behind a clock gate by unit, with every free flop named in ``checks/free_clock_registers.txt``
+     - skew and insertion delay of each clock, for gated and free branches apart (at the flow's grade, since the tree is one for both), and the flops behind a clock gate by unit, with every free flop named in ``checks/free_clock_registers.txt``
      - the placed database, which has no clock tree, and the final database with one clock gate bypassed (``tests/bypass_clock_gate.tcl``)
    * - ``checks/vt_share.py``
      - SLVT share of cells against 28%
@@ -343,7 +350,7 @@ Each one was seen to fail on a bad input.
      - ID read from the final netlist gives 0x50460013 as built and 0x504600EC with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the trial's netlist gives 0x50460014
      - a claim of revision 0x12 for the final netlist, a netlist with one revision tie removed, and a claim of 0x13 for the trial's netlist
    * - release digest (``flow/back.mk``)
-     - the rebuilt final DEF and netlist of release 1.3 match ``flow/release_1_3.sha256``
+     - the rebuilt final DEF and netlist of release 1.4 match ``flow/release_1_4.sha256``
      - a final DEF with one spare moved
    * - patch step (``flow/eco_patch.py``)
      - each source patch of a metal change applies exactly (no fuzz, offset or reject) to a fresh copy of the release's sources
@@ -357,9 +364,15 @@ Each one was seen to fail on a bad input.
    * - trial equivalence (``make trial-equiv``)
      - the trial's final netlist equals its synthesized patched RTL
      - the trial's netlist with the spare bypassed
+   * - trial bench (``make trial-bench``)
+     - every run of the patched testbench passes on the trial's patched RTL, on the regenerated cases
+     - the patched bench's csr run on the release's RTL, which fails on STATUS read when idle (1 where 3 is expected)
    * - ``checks/views_check.py``
-     - every port alike in the LEF, both timing models and both SDC files, the LEF read back by OpenROAD's reader with the stock technology LEF without a message about a layer and with its obstructions open exactly in the square below M8, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing (*Dapitan-PFE Integration Notes*, section Checks of the views)
+     - every port alike in the LEF, both timing models and the four SDC files (both modes at both grades), the LEF read back by OpenROAD's reader with the stock technology LEF without a message about a layer and with its obstructions open exactly in the square below M8, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing under the functional constraints of each grade (*Dapitan-PFE Integration Notes*, section Checks of the views)
      - eleven doctored copies of the views (``tests/test_views_check.py``), four of them in the LEF's obstructions
+   * - ``checks/lef_pins.py``
+     - the hand-off LEF's SIZE, pin shapes and obstructions equal release 1.3's, kept in ``checks/release_1_3_lef_pins.txt``, so either release fits the SoC's floorplan; a copy with other whitespace and number formats and the shapes in another order passes
+     - a pin moved, a pin missing, an extra pin, the SIZE one row taller, an obstruction lowered by 0.5 um, a LEF without its MACRO, SIZE or OBS, a line it cannot parse in a pin and in the obstructions, a LEF cut short, and a missing LEF or reference (``tests/test_lef_pins.py``, in ``make ci``)
 
 The spare flops (``spare_*``) have their clock pins on a tie cell until an ECO wires them.
 The clock report leaves them out of its counts, and the views check accepts the timer's warning on unclocked register pins only when every pin it names belongs to a spare.
