@@ -152,3 +152,12 @@ in the file named in its first column.
      - 0
      - 0 markers
      - 6,989 um2 cells
+   * - ``r16_release``
+     - 856d3fa
+     - release 1.4, all layers closed at 1.2 GHz, signed off at 1.1 and 1.2 GHz
+     - +109.1 ps (1.1 GHz), +33.1 ps (1.2 GHz)
+     - 0
+     - +11.1 ps
+     - 1 track on 1 M5 edge over the adjusted capacity, none over the physical
+     - 0 markers
+     - 7,052 um2 cells
