@@ -345,7 +345,9 @@ DRC draws of two threads each running at low priority beside it, and reproduced 
 digest. ``make ci`` now also runs the early sign-off of ``signoff/pfe_1g2.toml``, the views check
 under both grades' constraints, the LEF pin check with its fifteen cases and the trial's patched
 testbench with its bad input; R15's CI took 706 s on an idle machine. The commits after 684ca39
-change documents and run records only.
+change documents and run records only. ``.ci/run`` on a clean clone of commit 5a8d597 (this
+record's own commit but for this sentence) with an empty ``HOME`` on an idle machine passed in
+570 s and reproduced the digest.
 
 Not checked
 -----------
