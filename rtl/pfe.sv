@@ -407,7 +407,6 @@ module pfe (
   // weight memory
   pfe_weight_mem u_weight_mem (
     .clk(clk),
-    .rst(rst),
     .scan_en(scan_en),
     .host_sel(host_sel),
     .host_ce(host_ce),

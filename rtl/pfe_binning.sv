@@ -95,9 +95,18 @@ module pfe_binning (
     end
   end
 
+  // Point and word fields load only when the stage ahead holds a point, so that synthesis puts
+  // them behind clock gates that shut while the binning pipeline stands still. Each is read only
+  // under its own stage's valid flag (or a flag loaded from it), so a field holding the last
+  // point's value is never read. The valid flags and blocked_banks clear themselves and stay on
+  // the free clock.
   always_ff @(posedge clk) begin
-    data_point <= read_point;
-    compare_point <= data_point;
+    if (read_valid) begin
+      data_point <= read_point;
+    end
+    if (data_valid) begin
+      compare_point <= data_point;
+    end
   end
 
   assign mark_valid = read_valid;
@@ -121,10 +130,13 @@ module pfe_binning (
   // read data capture and forward select
   assign bank_word = bank_data[50 * data_point.bank +: 50];
 
+  // read only in the compare stage, under compare_valid
   always_ff @(posedge clk) begin
-    compare_word <= bank_word;
-    forward_recent <= data_valid & compare_valid & ({data_point.bank, data_point.address} == {compare_point.bank, compare_point.address});
-    forward_older <= data_valid & update_valid & ({data_point.bank, data_point.address} == {update_bank, update_address});
+    if (data_valid) begin
+      compare_word <= bank_word;
+      forward_recent <= compare_valid & ({data_point.bank, data_point.address} == {compare_point.bank, compare_point.address});
+      forward_older <= update_valid & ({data_point.bank, data_point.address} == {update_bank, update_address});
+    end
   end
 
   // depth test, one cycle through the update register
@@ -149,11 +161,19 @@ module pfe_binning (
     end
   end
 
+  // the update stage is read under update_valid, by the bank write (write_valid), pending_slots and
+  // forward_older, and by the compare stage through forward_recent, which is set only when the
+  // compare stage held a point; the settled word is read through forward_older, set only when the
+  // update stage held a point
   always_ff @(posedge clk) begin
-    update_word <= merged_word;
-    update_bank <= compare_point.bank;
-    update_address <= compare_point.address;
-    settled_word <= update_word;
+    if (compare_valid) begin
+      update_word <= merged_word;
+      update_bank <= compare_point.bank;
+      update_address <= compare_point.address;
+    end
+    if (update_valid) begin
+      settled_word <= update_word;
+    end
   end
 
   assign write_bank = update_bank;

@@ -243,11 +243,16 @@ module pfe_gather (
     end
   end
 
+  // Ring and pair fields load only when the stage ahead holds a read (granted, then capture_valid,
+  // then compute with a present center), so that synthesis puts them behind clock gates that shut
+  // while gather stands still. Each is read only under its own stage's valid flag.
   always_ff @(posedge clk) begin
-    capture_phase <= phase;
-    capture_ring <= {group, index};
-    capture_pair <= pair_index;
-    capture_left_missing <= pair_left_missing;
+    if (granted) begin
+      capture_phase <= phase;
+      capture_ring <= {group, index};
+      capture_pair <= pair_index;
+      capture_left_missing <= pair_left_missing;
+    end
   end
 
   logic [2:0]  above_bank;
@@ -291,10 +296,15 @@ module pfe_gather (
         endcase
       end
     end
-    block_phase <= capture_phase;
-    block_ring <= capture_ring;
-    block_pair <= capture_pair;
-    block_left_missing <= capture_left_missing;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      block_phase <= capture_phase;
+      block_ring <= capture_ring;
+      block_pair <= capture_pair;
+      block_left_missing <= capture_left_missing;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -361,15 +371,18 @@ module pfe_gather (
     end
   end
 
+  // read only through push, which is offset_valid
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 8; n++) begin
-      offset_present[n] <= neighbor[n].valid & exists[n];
-      range_difference[n] <= {1'b0, neighbor[n].range} - {1'b0, center.range};
-      intensity_difference[n] <= {1'b0, neighbor[n].intensity} - {1'b0, center.intensity};
+    if (compute & center.valid) begin
+      for (int n = 0; n < 8; n++) begin
+        offset_present[n] <= neighbor[n].valid & exists[n];
+        range_difference[n] <= {1'b0, neighbor[n].range} - {1'b0, center.range};
+        intensity_difference[n] <= {1'b0, neighbor[n].intensity} - {1'b0, center.intensity};
+      end
+      offset_ring <= block_ring;
+      offset_column <= {block_pair, odd};
+      offset_range <= center.range;
     end
-    offset_ring <= block_ring;
-    offset_column <= {block_pair, odd};
-    offset_range <= center.range;
   end
 
   // local copies of the static shift amounts and their masks
@@ -383,17 +396,26 @@ module pfe_gather (
   logic [13:0] intensity_low_mask;
   logic [16:7] intensity_high_mask;
 
+  // The copies and masks load on reset and whenever the first copy differs from the amounts.
+  // All of them load together from the same amounts, so once loaded in reset they differ from
+  // their next values only when the first copy does, and the clock gate holds no stale copy.
+  logic amount_load;
+
+  assign amount_load = rst | (range_amount[0] != range_shift) | (intensity_amount[0] != intensity_shift);
+
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 8; n++) begin
-      range_amount[n] <= range_shift;
-      intensity_amount[n] <= intensity_shift;
+    if (amount_load) begin
+      for (int n = 0; n < 8; n++) begin
+        range_amount[n] <= range_shift;
+        intensity_amount[n] <= intensity_shift;
+      end
+      range_half_mask <= (range_shift == 4'd0) ? 15'd0 : 15'd1 << (range_shift - 4'd1);
+      range_low_mask <= (range_shift <= 4'd1) ? 14'd0 : (14'd1 << (range_shift - 4'd1)) - 14'd1;
+      range_high_mask <= 10'h3ff << range_shift;
+      intensity_half_mask <= (intensity_shift == 4'd0) ? 15'd0 : 15'd1 << (intensity_shift - 4'd1);
+      intensity_low_mask <= (intensity_shift <= 4'd1) ? 14'd0 : (14'd1 << (intensity_shift - 4'd1)) - 14'd1;
+      intensity_high_mask <= 10'h3ff << intensity_shift;
     end
-    range_half_mask <= (range_shift == 4'd0) ? 15'd0 : 15'd1 << (range_shift - 4'd1);
-    range_low_mask <= (range_shift <= 4'd1) ? 14'd0 : (14'd1 << (range_shift - 4'd1)) - 14'd1;
-    range_high_mask <= 10'h3ff << range_shift;
-    intensity_half_mask <= (intensity_shift == 4'd0) ? 15'd0 : 15'd1 << (intensity_shift - 4'd1);
-    intensity_low_mask <= (intensity_shift <= 4'd1) ? 14'd0 : (14'd1 << (intensity_shift - 4'd1)) - 14'd1;
-    intensity_high_mask <= 10'h3ff << intensity_shift;
   end
 
   // offsets into the feature queue

@@ -24,6 +24,8 @@ module pfe_mac_ctrl (
     logic [4:0]   step;
     logic         final_step;
     logic [191:0] inputs;
+    logic         step_ce;
+    logic [5:0]   step_addr;
 
     logic         issue_valid;
     logic         issue_clear;
@@ -68,26 +70,39 @@ module pfe_mac_ctrl (
         end
     end
 
-    // weight address 24p + k, issued from registers
+    // weight address 24p + k, counted alongside the step
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            step_ce <= 1'b0;
+            step_addr <= 6'd0;
+        end
+        else if (point_start) begin
+            step_ce <= 1'b1;
+            step_addr <= 6'd0;
+        end
+        else if (final_step) begin
+            step_ce <= 1'b0;
+            step_addr <= 6'd0;
+        end
+        else if (busy) begin
+            step_addr <= step_addr + 6'd1;
+        end
+    end
+
+    // address stage: the macro is read in the issue stage, so that its output arrives with the
+    // lane stage and the lane groups' weight registers take it directly
     always_ff @(posedge clk) begin
         if (rst) begin
             weight_ce <= 1'b0;
             weight_addr <= 6'd0;
         end
-        else if (point_start) begin
-            weight_ce <= 1'b1;
-            weight_addr <= 6'd0;
-        end
-        else if (final_step) begin
-            weight_ce <= 1'b0;
-            weight_addr <= 6'd0;
-        end
-        else if (busy) begin
-            weight_addr <= weight_addr + 6'd1;
+        else begin
+            weight_ce <= step_ce;
+            weight_addr <= step_addr;
         end
     end
 
-    // input byte and step flags, macro read stage
+    // input byte and step flags, issue stage (the macro is read at its end)
     always_ff @(posedge clk) begin
         if (rst) begin
             issue_valid <= 1'b0;
@@ -107,7 +122,7 @@ module pfe_mac_ctrl (
         issue_input <= inputs[8*step +: 8];
     end
 
-    // capture stage, aligned with the weight capture register
+    // lane stage, aligned with the macro's output
     always_ff @(posedge clk) begin
         if (rst) begin
             lane_valid <= 1'b0;

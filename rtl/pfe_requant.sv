@@ -75,6 +75,8 @@ module pfe_requant (
         .tbl_data       (tbl_data),
         .select_pass    (select_pass),
         .select_channel (select_channel),
+        .select_valid   (select_valid),
+        .stage_valid    (valid_pipe[LATENCY-2:0]),
         .hold_acc       (hold_acc[383:0]),
         .result         (result_low)
     );
@@ -89,6 +91,8 @@ module pfe_requant (
         .tbl_data       (tbl_data),
         .select_pass    (select_pass),
         .select_channel (select_channel),
+        .select_valid   (select_valid),
+        .stage_valid    (valid_pipe[LATENCY-2:0]),
         .hold_acc       (hold_acc[767:384]),
         .result         (result_high)
     );

@@ -10,6 +10,8 @@ module pfe_requant_unit #(
 
     input  logic         select_pass,
     input  logic [3:0]   select_channel,
+    input  logic         select_valid,
+    input  logic [4:0]   stage_valid,
     input  logic [383:0] hold_acc,
 
     output logic [7:0]   result
@@ -62,27 +64,40 @@ module pfe_requant_unit #(
         end
     end
 
+    // Each stage loads only when the stage ahead of it holds a channel (select_valid, then the
+    // requantizer's valid flags), so that synthesis puts every stage behind a clock gate that shuts
+    // in the cycles between passes. The result is read only under result_valid, the flag of the
+    // same channel, so a stage that holds its last channel is never read.
+
     // channel select
     always_ff @(posedge clk) begin
-        select_acc <= hold_acc[24*select_channel +: 24];
-        select_bias <= bias[{select_pass, select_channel}];
-        select_scale <= scale[{select_pass, select_channel}];
+        if (select_valid) begin
+            select_acc <= hold_acc[24*select_channel +: 24];
+            select_bias <= bias[{select_pass, select_channel}];
+            select_scale <= scale[{select_pass, select_channel}];
+        end
     end
 
     // bias add
     always_ff @(posedge clk) begin
-        sum <= $signed({select_acc[23], select_acc}) + $signed({select_bias[23], select_bias});
-        sum_scale <= select_scale;
+        if (stage_valid[0]) begin
+            sum <= $signed({select_acc[23], select_acc}) + $signed({select_bias[23], select_bias});
+            sum_scale <= select_scale;
+        end
     end
 
     // scale multiply in two byte halves of the scale, each exact in 33 bits
     always_ff @(posedge clk) begin
-        product_low <= sum * $signed({1'b0, sum_scale[7:0]});
-        product_high <= sum * $signed({1'b0, sum_scale[15:8]});
+        if (stage_valid[1]) begin
+            product_low <= sum * $signed({1'b0, sum_scale[7:0]});
+            product_high <= sum * $signed({1'b0, sum_scale[15:8]});
+        end
     end
 
     always_ff @(posedge clk) begin
-        product <= $signed({{8{product_low[32]}}, product_low}) + $signed({product_high, 8'd0});
+        if (stage_valid[2]) begin
+            product <= $signed({{8{product_low[32]}}, product_low}) + $signed({product_high, 8'd0});
+        end
     end
 
     // local copy of the static shift, to keep the wire and fan-out to both shifters off the path
@@ -94,10 +109,12 @@ module pfe_requant_unit #(
     assign shifted = $signed({product, 32'd0}) >>> shift;
 
     always_ff @(posedge clk) begin
-        quotient_negative <= shifted[72];
-        quotient_large <= !shifted[72] && (|shifted[71:39]);
-        quotient_low <= shifted[38:32];
-        round_up <= shifted[31] && ((|shifted[30:0]) || shifted[32]);
+        if (stage_valid[3]) begin
+            quotient_negative <= shifted[72];
+            quotient_large <= !shifted[72] && (|shifted[71:39]);
+            quotient_low <= shifted[38:32];
+            round_up <= shifted[31] && ((|shifted[30:0]) || shifted[32]);
+        end
     end
 
     // round, saturate to 0..127 (relu after sat8)
@@ -114,7 +131,9 @@ module pfe_requant_unit #(
     end
 
     always_ff @(posedge clk) begin
-        rounded_q <= rounded;
+        if (stage_valid[4]) begin
+            rounded_q <= rounded;
+        end
     end
 
     assign result = {1'b0, rounded_q};

@@ -1,6 +1,5 @@
 module pfe_weight_mem (
     input  logic         clk,
-    input  logic         rst,
     input  logic         scan_en,
 
     input  logic         host_sel,
@@ -20,9 +19,6 @@ module pfe_weight_mem (
     logic [5:0]   macro_addr;
     logic         macro_clk;
     logic [255:0] macro_rdata;
-
-    logic         read_done;
-    logic         capture_clk;
 
     // port select
     assign macro_ce = host_sel ? host_ce : weight_ce;
@@ -47,25 +43,9 @@ module pfe_weight_mem (
 
     assign host_rdata = macro_rdata;
 
-    // capture register at the macro outputs
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            read_done <= 1'b0;
-        end
-        else begin
-            read_done <= macro_ce && !macro_we;
-        end
-    end
-
-    pfe_clock_gate u_capture_gate (
-        .clk_in      (clk),
-        .enable      (read_done),
-        .test_enable (scan_en),
-        .clk_out     (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk) begin
-        weight_data <= macro_rdata;
-    end
+    // The lane groups' weight registers take the macro's outputs directly: the weight address
+    // reaches the macro one cycle after its step (the controller's address stage), so the data
+    // arrives with the lane stage, as the capture register's output did in release 1.4.
+    assign weight_data = macro_rdata;
 
 endmodule
