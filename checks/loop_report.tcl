@@ -33,6 +33,10 @@ proc path_figures {path corner side} {
   set points [get_property $path points]
   set first [get_property [lindex $points 0] pin]
   set clock_pin [get_pins -of_objects [get_property $first instance] -filter is_register_clock]
+  # a path from the weight macro starts at the macro's own clock pin
+  if {![llength $clock_pin]} {
+    set clock_pin $first
+  }
   lassign [clock_arrival $clock_pin $corner] early late
   set launch [expr {$side eq "max" ? $late : $early}]
   set cell [expr {[get_property [lindex $points 0] arrival] - $launch}]
@@ -104,9 +108,11 @@ if {[catch {
   # loops and the weight bus, by register name
   set depth_data [register_pins $loop_depth_test "name == D"]
   set acc_data [register_pins $loop_accumulate "name == D"]
-  set weight_clock [register_pins {u_weight_mem.weight_data*} "name == CLK"]
+  # the weight bus runs from the weight macro's clock pin, through its outputs, to the lane groups'
+  # weight registers
+  set weight_clock [get_pins -quiet u_weight_mem.u_macro/clk]
   set weight_data [register_pins {u_lane_array.g_group*.u_group.group_weight*} "name == D"]
-  foreach {name pins} [list "depth test registers" $depth_data "weight capture registers" $weight_clock \
+  foreach {name pins} [list "depth test registers" $depth_data "weight macro clock pin" $weight_clock \
       "lane group weight registers" $weight_data "accumulators" $acc_data] {
     if {![llength $pins]} {
       error "no $name found"
