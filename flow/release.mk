@@ -1,11 +1,11 @@
-# release 1.3: views, pictures and the project's checks of the final layout, and the sign-off,
+# views, pictures and the project's checks of the final layout, and the sign-off,
 # included by flow/back.mk
 
 VIEWS := $(BUILD)/views
 REVISION := 0x13
 RELEASE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: views picture signoff signoff-release back-checks loop-report clock-report vt-share keepout scan-shift xprop \
+.PHONY: views picture signoff signoff-release power-breakdown test-power-breakdown back-checks loop-report clock-report vt-share keepout scan-shift xprop \
   revision router-drc views-check lef-pins test-lef-pins test-back-checks
 
 define timed_in
@@ -47,7 +47,8 @@ picture: $(BUILD)/layout.png $(BUILD)/layout_keepout.png
 # project's layout checks and the whole sign-off. Every part runs before any result counts.
 signoff: final views picture check-floorplan
 	@status=0; $(MAKE) --no-print-directory back-checks || status=1; \
-	  $(MAKE) --no-print-directory signoff-release || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-release || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown || status=1; exit $$status
 
 # Both grades judge the one build side by side, each in a folder of its own, so that neither waits
 # an hour for the other.
@@ -65,6 +66,22 @@ signoff-release:
 	  wait $$first; status_1g1=$$?; wait $$second; status_1g2=$$?; \
 	  tail -n 2 $(SIGNOFF_OUT)/pfe.log $(SIGNOFF_OUT)/pfe_1g2.log; \
 	  test $$status_1g1 -eq 0 -a $$status_1g2 -eq 0
+
+# power of each grade's sign-off run by unit and class, with that grade's SRAM figures, held to its
+# power_mw within 1%
+define power_breakdown
+	@python3 checks/power_breakdown.py --run $(SIGNOFF_OUT)/$(1) --limits signoff/$(1).limits.toml \
+	  > $(SIGNOFF_OUT)/power_breakdown_$(1).txt; status=$$?; tail -n 1 $(SIGNOFF_OUT)/power_breakdown_$(1).txt; exit $$status
+endef
+
+power-breakdown:
+	$(call power_breakdown,pfe)
+	$(call power_breakdown,pfe_1g2)
+
+# the breakdown passes a sign-off power run and fails on doctored copies of its table
+test-power-breakdown:
+	python3 tests/test_power_breakdown.py --run $(SIGNOFF_OUT)/pfe --limits signoff/pfe.limits.toml \
+	  --other-limits signoff/pfe_1g2.limits.toml --work $(BUILD)/bad_inputs/power_breakdown
 
 # checks of the final layout, each ending in one result line
 # A check passes only when it exits with 0 and prints its result line.
@@ -131,7 +148,7 @@ back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xpr
 # its parasitics, a clock gate bypassed, a loop pattern that matches nothing, a missing database,
 # doctored views (a LEF obstruction in the square, the outline left open, an undefined layer and
 # release 1.2.1's obstructions among them), a final layout with one spare moved, and the testbench
-# without its case folder
+# without its case folder, and power tables doctored line by line or read with the other grade's SRAM figures
 BAD := $(BUILD)/bad_inputs
 test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
 	@mkdir -p $(BAD)
@@ -184,6 +201,7 @@ test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
 	sed 's#^design = "design.json"#design = "$(BAD)/no_cases/design.json"#' $(SIGNOFF_CONFIG) > $(BAD)/no_cases/pfe_no_cases.toml
 	signoff run $(BAD)/no_cases/pfe_no_cases.toml --only bench --out $(BAD)/no_cases/signoff > $(BAD)/no_cases/signoff.log 2>&1; \
 	  grep -q '^SIGNOFF FAIL' $(BAD)/no_cases/signoff.log && grep 'fail run/test=csr.*no case files' $(BAD)/no_cases/signoff.log
+	$(MAKE) --no-print-directory test-power-breakdown
 	$(MAKE) --no-print-directory test-trial
 	@echo "test-back-checks: PASS every check failed on its bad input"
 
