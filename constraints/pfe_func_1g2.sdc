@@ -1,6 +1,7 @@
+# Functional mode of the 1.2 GHz grade, on the one layout that both grades sign off: the compute
+# clock at 833 ps and every crossing and reset bound at one compute period of this grade; clocks'
+# uncertainty, OCV, port delays, loads and drivers are those of the 1.1 GHz functional constraints.
 # times in ps, capacitances in fF
-# 1.2 GHz grade of the same layout: the compute clock at 833 ps and every crossing and reset bound at
-# one compute period; all else as the 1.1 GHz constraints in pfe_func.sdc
 
 # compute clock, 1.2 GHz grade
 create_clock -name clk -period 833 [get_ports clk]

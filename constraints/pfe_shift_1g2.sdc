@@ -1,6 +1,7 @@
+# Scan shift mode of the 1.2 GHz grade, on the one layout that both grades sign off: the clocks run at
+# the tester's shift rate as in the 1.1 GHz shift constraints, and the crossing and reset bounds kept
+# from the functional mode are one compute period of this grade (833 ps).
 # times in ps, capacitances in fF
-# 1.2 GHz grade of the same layout: the crossing bounds kept from the functional mode are one compute
-# period of that grade; all else as pfe_shift.sdc
 
 # compute clock, slowed to the tester's shift rate
 create_clock -name clk -period 10000 [get_ports clk]
