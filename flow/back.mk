@@ -4,7 +4,7 @@ include tools/sim.mk
 
 BACK_COMMON := flow/corners.tcl constraints/pfe_shift_1g2.sdc
 FINAL := $(BUILD)/6_final
-RELEASE_DIGEST := flow/release_1_4.sha256
+RELEASE_DIGEST := flow/release_1_5.sha256
 REPAIR_BUILD ?= build/pfe_eco
 
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -21,11 +21,11 @@ cts: $(BUILD)/4_1_cts.odb
 route: $(BUILD)/5_3_fill.odb
 final: $(FINAL).ok
 
-# The final layout is release 1.4's, byte for byte, or nothing is built on it.
+# The final layout is the release's, byte for byte, or nothing is built on it.
 $(FINAL).ok: $(FINAL).odb $(RELEASE_DIGEST)
 	@rm -f $@
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(RELEASE_DIGEST) || \
-	  { echo "final: the final DEF or netlist in $(BUILD) differs from release 1.4's digest in $(RELEASE_DIGEST)"; exit 1; }
+	  { echo "final: the final DEF or netlist in $(BUILD) differs from the release's digest in $(RELEASE_DIGEST)"; exit 1; }
 	@touch $@
 
 # digest of a new release's final layout, written from the build
