@@ -7,6 +7,13 @@ synth = "build/pfe/1_synth.v"
 def = "build/pfe/6_final.def"
 gds = "build/pfe/6_final.gds"
 
+# release 1.5: power on the workload at TT, bounded so that the logic share (power_mw less the
+# limits' SRAM figures, 15.00 mW, and the SRAM models) lies at least 8% below release 1.4's
+# (17.65 mW of logic, 38.01 mW in all, run R16)
+[[goal]]
+figure = "power_mw"
+max = 36.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pfe_func.sdc"]

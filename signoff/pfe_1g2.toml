@@ -9,6 +9,13 @@ synth = "build/pfe/1_synth.v"
 def = "build/pfe/6_final.def"
 gds = "build/pfe/6_final.gds"
 
+# release 1.5: power on the workload at TT, bounded so that the logic share (power_mw less the
+# limits' SRAM figures, 16.40 mW, and the SRAM models) lies at least 8% below release 1.4's
+# (19.21 mW of logic, 41.35 mW in all, run R16)
+[[goal]]
+figure = "power_mw"
+max = 39.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pfe_func_1g2.sdc"]
