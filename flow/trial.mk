@@ -122,7 +122,7 @@ test-trial: trial
 	python3 checks/revision_eco.py --netlist $(TRIAL_FINAL).v --revision 0x13 --models $(CELL_MODELS) \
 	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(TRIAL_BAD)/revision_claimed 2>&1 | \
 	  grep '^revision_eco: FAIL built netlist reads ID 50460014, expected 50460013'
-	sed 's/\(_0618_ *(\.A(\)eco_running)/\1\\u_ahb_regs._0031_ )/' $(TRIAL_FINAL).v > $(TRIAL_BAD)/spare_bypassed.v
+	sed 's/\(_0610_ *(\.A(\)eco_running)/\1\\u_ahb_regs._0031_ )/' $(TRIAL_FINAL).v > $(TRIAL_BAD)/spare_bypassed.v
 	! cmp -s $(TRIAL_FINAL).v $(TRIAL_BAD)/spare_bypassed.v
 	! $(EQUIV) --rtl "$(TRIAL_RTL)" --netlist $(TRIAL_BAD)/spare_bypassed.v --stages $(TRIAL)/synth/stages \
 	  --platform $(PLATFORM_DIR) --work $(TRIAL_BAD)/equiv --threads $(THREADS) > $(TRIAL_BAD)/equiv.log 2>&1
