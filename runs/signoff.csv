@@ -1,31 +1,31 @@
 name,figure,value
 pfe,bench_cycles_per_point,48
 pfe,bench_output_points,3346
-pfe,cell_area_um2,7052.32
+pfe,cell_area_um2,6981.59
 pfe,core_area_um2,26905.6
 pfe,die_area_um2,27626.4
 pfe,excepted_endpoints,1298
 pfe,exceptions,16
-pfe,hold_slack_ns,0.011133
+pfe,hold_slack_ns,0.008194
 pfe,max_delays_ns,0.9
 pfe,period_ns,0.909
-pfe,power_mw,38.008
-pfe,setup_slack_ns,0.109127
-pfe,synth_cells,35784
-pfe,timed_endpoints,44352
-pfe,wire_length_um,275150
+pfe,power_mw,35.7165
+pfe,setup_slack_ns,0.110546
+pfe,synth_cells,35466
+pfe,timed_endpoints,43510
+pfe,wire_length_um,275388
 pfe_1g2,bench_cycles_per_point,48
 pfe_1g2,bench_output_points,3346
-pfe_1g2,cell_area_um2,7052.32
+pfe_1g2,cell_area_um2,6981.59
 pfe_1g2,core_area_um2,26905.6
 pfe_1g2,die_area_um2,27626.4
 pfe_1g2,excepted_endpoints,1298
 pfe_1g2,exceptions,16
-pfe_1g2,hold_slack_ns,0.011133
+pfe_1g2,hold_slack_ns,0.008194
 pfe_1g2,max_delays_ns,0.833
 pfe_1g2,period_ns,0.833
-pfe_1g2,power_mw,41.3452
-pfe_1g2,setup_slack_ns,0.033127
-pfe_1g2,synth_cells,35784
-pfe_1g2,timed_endpoints,44352
-pfe_1g2,wire_length_um,275150
+pfe_1g2,power_mw,38.8456
+pfe_1g2,setup_slack_ns,0.034546
+pfe_1g2,synth_cells,35466
+pfe_1g2,timed_endpoints,43510
+pfe_1g2,wire_length_um,275388
