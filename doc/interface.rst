@@ -428,15 +428,17 @@ Block identity
 ID reads the same value at any time, whatever the state of the compute domain.
 Its part number is fixed in the RTL and the base layers.
 Its revision is ``{major, minor}``, four bits each.
-Releases 1.3 and 1.4 read 0x13. Earlier releases read their own revision, as the table below gives.
+Releases 1.3, 1.4 and 1.5 read 0x13. Earlier releases read their own revision, as the table below gives.
 Each revision bit comes from one of two tie cells, one of each value, placed side by side in the layout.
 A later revision that changes only metal moves the bit's connection to the other tie, so software can tell it from the base release.
 
 The revision counts changes of function, not layouts.
 Release 1.4 is release 1.3's function (the same RTL, model and testbench), laid out again on every layer and closed at 1.2 GHz.
 Software finds the same block, so ID stays 0x5046_0013.
-The two layouts are told apart by the digests of their final DEF and netlist, release 1.3's in ``runs/r15_release.rst`` and release 1.4's in ``flow/release_1_4.sha256``, not by a register.
-A metal-only change of release 1.4 would read 0x14.
+The two layouts are told apart by the digests of their final DEF and netlist, release 1.3's in ``runs/r15_release.rst`` and release 1.4's in ``runs/r16_release.rst``, not by a register.
+Release 1.5 keeps that function cycle for cycle at the ports and recovers power inside: registers of idle units sit behind clock gates and the weight macro's capture stage is gone, with the weight address presented one cycle later so that no port sees a change.
+Its ID stays 0x5046_0013 for the same reason, and its digests are in ``flow/release_1_5.sha256``.
+A metal-only change of release 1.5 would read 0x14.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +463,7 @@ A metal-only change of release 1.4 would read 0x14.
    * - [3:0]
      - minor revision
      - 3
-     - release 1.3, built on all layers, and release 1.4, its function laid out again
+     - release 1.3, built on all layers, and releases 1.4 and 1.5, its function laid out again
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +487,9 @@ A metal-only change of release 1.4 would read 0x14.
    * - 1.4
      - 0x5046_0013
      - same function as 1.3, a new layout on every layer closed at 1.2 GHz and signed off at 1.1 and 1.2 GHz; told apart from 1.3 by its digests, not by ID
+   * - 1.5
+     - 0x5046_0013
+     - same function and ports as 1.3, cycle for cycle; power recovered by clock gates on idle registers and one weight register stage fewer, on a new layout in release 1.4's frame; told apart by its digests, not by ID
 
 Weight memory window
 --------------------
