@@ -176,13 +176,21 @@ Each gate is an integrated clock gate of the kit (pins CLK, ENA, SE, GCLK), ``IC
 Where a register has a synchronous reset, the reset is part of its gate enable, so the reset reaches it through the gate.
 
 The RTL instantiates the gates that carry a design decision, through ``pfe_clock_gate``.
-Each bank wrapper gates its macro's clock with the access enable, and the weight memory wrapper gates the macro and its 256 capture flops, because the SRAM Liberty charges clock energy on each clock edge.
+Each bank wrapper gates its macro's clock with the access enable, and the weight memory wrapper gates the macro (and until release 1.4 its 256 capture flops), because the SRAM Liberty charges clock energy on each clock edge.
 Each lane group gates its pipeline and holding registers.
 The AHB subordinate gates the SHIFT and MASK registers and the read data register, which synthesis left on the free clock.
-Synthesis infers a gate for every other group of four bits or more that loads under an enable, one gate for each enable and drive.
+Synthesis infers a gate for every other group of four bits or more that loads under an enable, one gate for each enable and drive, each the same kit cell with its test enable on ``scan_en``.
 
-The final netlist has 474 clock gates.
-Nine of them gate the SRAM macros, and 8,776 of the 10,406 flops sit behind the other 465 (run R12).
+Release 1.5 puts the data registers of units that stand still behind gates (*Dapitan-PFE Design Review*, section Release 1.5 plan).
+Two rules decide what may be gated and on which enable.
+
+- A data field may load only when the stage ahead of it holds valid data, if every reader of the field reads it only under its own stage's valid flag, or under a flag loaded from it. Binning's point and word fields, gather's ring, pair and offset fields and the requantizer's six stages follow this rule: each stage loads on the valid flag of the stage that feeds it (``read_valid``, ``data_valid``, ``compare_valid``, ``update_valid``; ``granted``, ``capture_valid``, a present center in a computing block; ``select_valid`` and the requantizer's valid pipeline).
+- Any other register's enable is every condition under which its next value differs from its present one, reset included. Gather's copies of the two shift amounts and their masks load on reset or when the first copy differs from the amount, since all of them load together from the same amounts. A register whose value falls by itself (``blocked_banks``, ``pending_slots``, every stage's valid flag) stays on the free clock, since an enable taken from valid data alone would hold a stale 1: a point for bank 3 held for good at the head of the queue, or a pending slot that keeps ``front_idle`` low and the drain out of IDLE.
+
+The window's dirty bits stay on the free clock. Release 1.5 tried an enable per row (reset, a set in the row, or the row's clear), but each bit has its own set, so synthesis gave no gate and the build measured no saving; a gate per row written in the RTL would put ``pfe_clock_gate`` into the window, which the window's proofs read without a model of the cell.
+
+The final netlist of release 1.5 has 553 clock gates.
+Nine of them gate the SRAM macros, and 9,600 of the 10,156 flops sit behind the other 544 (94.5%, run R17), where release 1.4 had 474 gates and 8,776 of 10,406 flops behind 465 (84.3%, run R16).
 The registers listed below stay on the free clock.
 The clock report holds the final netlist to this list by register name, and fails on any other flop that is not behind a gate.
 
@@ -195,16 +203,20 @@ The clock report holds the final netlist to this list by register name, and fail
      - Flops
      - Reason
    * - loads every cycle
-     - 132
-     - 1,274
-     - pipeline stages of binning, gather, the MAC issue path and requantization, registered bus responses and the AHB hold count, which have no hold arm
+     - 74
+     - 175
+     - valid flags and flag pipelines, the MAC issue and lane stages and the weight address stage, the requantizer's shift copies, registered bus responses, the AHB hold count and the feature FIFO count
    * - per-bit flags
      - 1
      - 256
-     - the window's dirty flags, each set alone and cleared by row, so a gate would serve a single bit
+     - the window's dirty flags, each set alone and cleared by row, so synthesis gives no gate
+   * - clears itself
+     - 2
+     - 24
+     - ``blocked_banks`` and ``pending_slots``, whose bits fall when no point is in the stage they track
    * - under four bits
-     - 33
-     - 56
+     - 34
+     - 57
      - flags, pointers, short counters and the window's clear mask, whose bits each clear under their own select, where a gate costs as much area as the multiplexers that it saves
    * - state machines
      - 4
@@ -218,6 +230,8 @@ The clock report holds the final netlist to this list by register name, and fail
      - 4
      - 8
      - the stages of the two reset synchronizers
+
+The flop counts are those of the synthesis register record of release 1.5, whose flops the layout keeps.
 
 The clock tree builder balances the gated branches with the free clock, and the clock report gives insertion delay and spread for both kinds of branch.
 
@@ -322,7 +336,7 @@ The trial synthesis gave 42,010 cells at 909 ps (flat, with every register kept)
      - 4,000
      - 5,895
    * - ``pfe_weight_mem``
-     - weight macro wrapper, clock gate, 256 capture flops
+     - weight macro wrapper and the macro's clock gate
      - 300
      - 273
    * - ``pfe_lane_array``
@@ -518,9 +532,8 @@ Each point runs two passes p = 0 and 1 of 24 steps k = 0 to 23.
 A point starts only when the output buffer has a free entry, and points run back to back.
 For step k of pass p the stages are these.
 
-#. The lane controller reads weight word 24p + k.
-#. The 256-bit word is registered at the macro in the capture flops.
-#. Each group of eight lanes registers its 64 bits of the word (bytes 8g to 8g + 7 for group g), and the input byte k alongside.
+#. The lane controller counts step k and registers the address of weight word 24p + k into its address stage, which presents it to the macro one cycle later.
+#. Each group of eight lanes registers its 64 bits of the macro's output (bytes 8g to 8g + 7 for group g), and the input byte k alongside. Since release 1.5 no register stands between the macro and the groups.
 #. Each lane multiplies its weight byte (byte l for lane l, channel 32p + l) by the input byte, and registers the product.
 #. Each lane accumulates, ``acc <= clear ? product : acc + product``, with clear at step 0.
 #. In the cycle after step 23 the 32 accumulators are copied to the holding register, whether or not another pass follows.
@@ -533,24 +546,28 @@ For a step whose address sits on the macro pins in cycle c, the stages fall on t
 
    * - Cycle
      - Work
+   * - c - 1
+     - step k in the controller; its address registered into the address stage, input byte k selected and registered
    * - c
-     - weight address and enable on the macro, which reads at the end of the cycle
+     - weight address and enable on the macro from the address stage, which the macro reads at the end of the cycle; input byte and step flags in the issue stage
    * - c + 1
-     - read data valid, input byte k selected and registered
+     - read data valid at the macro's outputs, carried by the bus to the four groups; input byte and step flags in the lane stage
    * - c + 2
-     - 256 capture flops at the macro, input byte and step flags alongside
+     - group registers (64 weight bits of the macro's output and the input byte for each group of eight lanes)
    * - c + 3
-     - group registers (64 weight bits and the input byte for each group of eight lanes)
-   * - c + 4
      - 8x8 signed product registered
-   * - c + 5
+   * - c + 4
      - accumulator updated (the one-cycle loop)
-   * - c + 6
+   * - c + 5
      - holding register loaded after step 23
-   * - c + 7 to c + 22
-     - requantization takes channel i in cycle c + 7 + i, and its result leaves its pipeline six cycles later
+   * - c + 6 to c + 21
+     - requantization takes channel i in cycle c + 6 + i, and its result leaves its pipeline six cycles later
 
-Measured from the cycle in which a point is taken from the feature FIFO, the addresses go out in cycles 1 to 48, the holding register loads in cycles 30 and 54, and the four beats are ready in cycles 78 to 81.
+Measured from the cycle in which a point is taken from the feature FIFO, the addresses go out in cycles 2 to 49, the holding register loads in cycles 30 and 54, and the four beats are ready in cycles 78 to 81.
+Release 1.4 read the macro one cycle earlier (cycles 1 to 48) into 256 capture flops at the macro, and the group registers took them one cycle later, so every cycle counted from the step, and every port, is the same in both releases.
+The path from the macro's clock pin through its outputs and the bus to the farthest group register has one cycle; on release 1.5's layout it keeps +470 ps at 833 ps (run R17), where the capture flops' path to the groups kept +620 ps in release 1.4.
+Host read-back and the table load read the macro's outputs directly, as before.
+The macro is shared with the host only in IDLE and LOAD, and the engine leaves DRAIN for IDLE only after the feature output has been idle with nothing reserved for seven cycles, so the address stage's extra cycle ends long before the host takes the macro.
 
 The two requantization units take channels 32p to 32p + 15 and 32p + 16 to 32p + 31 from the holding register and finish them within the next 24 cycles.
 Pass p fills beats 2p and 2p + 1 of the point's output buffer entry.
@@ -654,10 +671,10 @@ Weight bus
 ----------
 
 The 256 ``rd_out`` pins of the weight macro lie at a 0.048 um pitch over 12.3 um of its 46.8 um pin edge.
-The 256 capture flops (about 93 um2 of scan flops) sit at that span, so the pins need only short stubs.
+Up to release 1.4, 256 capture flops (about 93 um2 of scan flops) sat at that span; release 1.5 removes them, and the bus runs from the pins to the lane groups.
 At the plan's average the lane array is about 2,300 um2 of cells, or about 3,900 um2 at 60% density.
 Stacked as four groups of eight lanes over about 80 um of height, centered on the ``rd_out`` span, that is a column about 48 um wide east of the macro.
-Each group takes 64 bits of the word from the capture flops into its own register stage, so the longest weight wire runs about 40 um and no lane path starts at the macro.
+Each group takes 64 bits of the word from the macro's outputs into its own register stage, so the longest weight wire runs about 40 um and the one cycle from the macro holds the macro's clock-to-output (218 ps in its typical-only view, derated at SS) and that wire, with no product logic on it.
 
 East-west budget
 ----------------
@@ -746,7 +763,7 @@ Data flows from west to east.
 The eight banks form two rows of four along the south and north edges of the west half, each pair mirrored about its channel.
 The binning and window logic sit in the band between the rows, next to the point input pins, and gather sits at the east end of that band.
 The weight macro stands in the middle of the die, mirrored (MY) so that its pins face east, with 3.6 um of the band left above and below it.
-Its capture flops sit at its ``rd_out`` span, 56 um above the south edge.
+Its ``rd_out`` span lies 56 um above the south edge.
 
 The macros and pins are fixed, and the standard cells are placed without regions or fences.
 The placer puts the four lane groups east of the weight macro, spread across its ``rd_out`` span from 26 to 74 um above the south edge.
@@ -818,4 +835,62 @@ Cells may be LVT without limit, and SLVT cells must stay at or below 28% of the 
 
 Static IR drop must stay within 3% of the supply on each rail.
 Each image bank counts 1.5 mW and the weight macro 3 mW at 1.1 GHz, and the 1.2 GHz grade scales them with the clock to 1.64 mW and 3.28 mW.
-Sign-off adds this figure to the clock energy of the SRAM Liberty, about 43 mW in place of 15 mW in total, and the grid is sized for the figure that sign-off counts.
+Sign-off adds these figures, 15.00 mW at 1.1 GHz and 16.40 mW at 1.2 GHz, to what the macros' Liberty models draw on the workload (5.4 and 5.8 mW in release 1.5), and the grid is sized for the figure that sign-off counts.
+
+Power
+=====
+
+Power is the sign-off's figure on the locked workload at TT with extracted parasitics, at each grade's clock.
+The workload keeps the point input saturated, so the lane array sets the rate and binning, the window and gather stand still most of the time; the requantizer works 16 of every 24 cycles.
+Release 1.5 recovers power with the function, the ports and the layout's frame unchanged (*Dapitan-PFE Design Review*, section Release 1.5 plan), by two changes of the RTL:
+
+- the data registers of units that stand still sit behind clock gates, under the two rules of section Clock gating;
+- the 256 capture flops at the weight macro are gone, and the lane groups' registers take the macro's outputs, with the address one cycle later (section Lane array and requantization).
+
+``checks/power_breakdown.py`` sums the sign-off's per-instance table by unit and class and adds each grade's SRAM figures; its total must equal power_mw within 1%.
+The table gives both releases at 1.1 GHz (runs R16 and R17; at 1.2 GHz every part scales by about 1.09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part, mW
+     - release 1.4
+     - release 1.5
+     - change
+   * - SRAM figures of the limits
+     - 15.000
+     - 15.000
+     - 0
+   * - SRAM models (weight macro, image banks)
+     - 5.361
+     - 5.415
+     - +0.054
+   * - flops
+     - 8.146
+     - 6.465
+     - -1.681
+   * - clock-tree buffers
+     - 3.493
+     - 2.916
+     - -0.578
+   * - clock gates
+     - 0.628
+     - 0.719
+     - +0.091
+   * - combinational cells
+     - 5.379
+     - 5.201
+     - -0.178
+   * - power_mw
+     - 38.008
+     - 35.717
+     - -2.291
+   * - logic (all cells but the macros)
+     - 17.647
+     - 15.301
+     - -13.3%
+
+By unit the saving falls in gather (-0.55 mW), the weight macro's wrapper (-0.53 mW, the capture flops), the clock tree (-0.58 mW, with 1,074 fewer flops on the free clock and 63 fewer tree buffers), binning (-0.31 mW), requantization (-0.16 mW, flops -0.25 mW and its 36 new clock gates +0.15 mW) and the lane array (-0.13 mW).
+Logic leakage is about 0.1 mW of the 1.26 mW leakage, most of which is the SRAM models', so a choice of Vt buys little.
+The configurations bound power_mw at 36.6 mW (1.1 GHz) and 39.8 mW (1.2 GHz), the logic share 8% below release 1.4's.
