@@ -452,3 +452,50 @@ That start did not occur, because synthesis now maps against 833 ps: the first p
      - minor
      - ``make signoff`` runs both side by side, each in its own folder, and records the time of each in ``build/signoff/times.txt``.
      - ``make signoff`` (R16)
+
+Release 1.5 plan
+================
+
+Release 1.5 recovers power on the locked workload at both grades with release 1.4's function at the same ports, cycle for cycle, and release 1.4's frame: outline, LEF SIZE, pins and obstructions, keep-out band, grid and macro placement, spares and revision ties (ID 0x5046_0013).
+The plan was read against release 1.4's RTL, its free-clock list, run R16 and the sign-off's per-instance power of a rebuild of release 1.4, and rows F1, F2 and L1 to L4 give that reading's findings.
+The plan's figures were recomputed from that table and held: 23.008 mW of cells and macro models and 15.00 mW of SRAM figures give 38.008 mW, with a logic share of 17.647 mW at 1.1 GHz and 19.206 mW at 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A gate enabled by valid data holds a register that must return to zero. Point P1 for bank 3 passes the data stage and sets ``blocked_banks[3]``; in the next cycle ``data_valid`` is 0, the gate is shut and the bit stays 1, so point P2 for bank 3 is held at the head of the queue for good and ``s_axis_tready`` falls for good. ``pending_slots`` fails the same way after a lone point: ``front_idle`` never rises, the drain never reaches IDLE and every later weight access gets ERROR. A dirty row gated by its set and clear terms never opens in reset, so a compute reset mid-frame leaves stale occupied pairs.
+     - serious
+     - Each gate's enable is every condition under which the next value differs from the present one, reset included, or, for a data field, the valid flag of the stage that feeds it where every reader reads the field only under its own valid flag (*Dapitan-PFE Specification*, section Clock gating). ``blocked_banks``, ``pending_slots`` and every valid flag stay on the free clock, listed as flags that clear themselves. Gather's shift copies and masks load on reset or on a change of the amounts. The window's dirty rows stay on the free clock: an enable per row (reset, a set in the row, its clear) was built, but synthesis gives each bit its own enable and no gate, and the build measured no saving, so it was taken out.
+     - the locked bench's disable after a lone point and its compute resets mid-frame, the gate-level runs from all ones, the sign-off's mutants (survivors as in release 1.4) and the clock report's free-clock list (R17)
+   * - F2
+     - The 10% target rested on less than 10%. The goal needed 1.81 mW at 1.1 GHz and 1.95 mW at 1.2 GHz; the leads gave at most about 1.5 mW (0.98 mW of gateable idle flops and 0.51 mW from one weight stage), and larger clock buffers reach only the tree's internal 1.21 mW. A bounded goal that misses fails the goals check, and ``--release`` cannot pass.
+     - serious
+     - The requantization pipeline joined the levers, each lever was measured on a routed build with the breakdown before it went in, and the bound is 8% of the logic share: power_mw at most 36.6 mW at 1.1 GHz and 39.8 mW at 1.2 GHz, 10% being the aim. The release measured 35.717 and 38.846 mW, 13.3% of the logic share at both grades, so the aim was met and no third attempt was needed. A recovery of slack for power in the tree stage measured 35.702 mW (-0.015 mW, within the noise between builds) and stayed out.
+     - goals of both configurations; ``checks/power_breakdown.py`` in ``make signoff`` (R17)
+   * - L1
+     - The sign-off adds 16.40 mW of SRAM figures at 1.2 GHz (8 x 1.64 + 3.28), not 15.00 mW, so a breakdown that added 15.00 mW would miss power_mw by 3.4%.
+     - minor
+     - The breakdown reads each grade's limits file and adds its own figures, and fails outside 1%; its test reads the 1.1 GHz run with the 1.2 GHz figures and sees it fail (3.9%).
+     - ``make test-power-breakdown`` in ``make test-back-checks`` (R17)
+   * - L2
+     - Logic leakage is about 0.10 mW (1.263 mW less 1.031 mW of image banks and 0.129 mW of weight macro), so Vt swaps buy little.
+     - minor
+     - No Vt lever. The SLVT share is what timing repair leaves (7.6% in release 1.5, 9.2% in 1.4).
+     - vt_share in ``make signoff`` (R17)
+   * - L3
+     - power_mw moves by more than the record check's 2%, so the clean run's record check would fail on release 1.4's rows.
+     - minor
+     - Both configurations were run with ``--record`` on a build whose final DEF and netlist are the release's, and the rows committed, before the clean run.
+     - record check of both configurations in the clean run (R17)
+   * - L4
+     - Of the two weight stages, removing the group registers would put the bus wire into the product path, which had +37.9 ps at 833 ps at R16's first placement.
+     - minor
+     - The capture flops at the macro go, and the group registers take the macro's outputs, with the weight address one cycle later. On the final layout the path from the macro's clock pin to the farthest group register keeps +470.4 ps at 833 ps (cell 240 ps, wire 61 ps) and +159.3 ps of hold.
+     - weight bus rows of the loop report at both grades (R17)
