@@ -137,9 +137,9 @@ A change of the RTL or of the testbench can move the start that a seed gives, so
 Results
 =======
 
-All figures are from run R15, the sign-off of release 1.3, with the unaligned-transfer cases of the csr, random and reset_fabric runs.
-They equal those of R14, whose shipped testbench on the patched RTL was the same code.
-Release 1.4 has the same RTL, testbench and cases, and its sign-off (run R16) gave the same figures in both configurations, at 910 ps for the 1.1 GHz grade and at 834 ps for the 1.2 GHz grade.
+All figures are from run R17, the sign-off of release 1.5, whose testbench and cases are release 1.3's and 1.4's, unchanged and equal to the lock.
+Release 1.5's RTL gates the data registers of idle units and reads the weight macro straight into the lane groups, so the line and branch counts grew (1,011 of 1,013 lines and 475 of 480 branches, against 995 of 997 and 445 of 450 in R15 and R16), while the sustained rate, the gather latency, every output beat and the mutant figures stayed those of release 1.4, at 910 ps for the 1.1 GHz grade and at 834 ps for the 1.2 GHz grade.
+Runs R15 and R16 gave the figures of release 1.3 and 1.4, and R14's shipped testbench on the patched RTL was the same code.
 Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines and 443 of 449 branches before the ID register and the new reset bypass.
 
 .. list-table::
@@ -156,10 +156,10 @@ Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines an
      - 48.00 cycles a point over 3,346 points
      - 48
    * - line coverage
-     - 99.8% (995 of 997)
+     - 99.8% (1,011 of 1,013)
      - 90%
    * - branch coverage
-     - 98.9% (445 of 450)
+     - 99.0% (475 of 480)
      - 90%
    * - mutants caught, drawn over all modules
      - 29 of 30
@@ -169,7 +169,7 @@ Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines an
      - 14 of 20
 
 The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
-The five branches left uncovered (runs R15 and R16, as in R12 to R14) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
+The five branches left uncovered (runs R15 to R17, as in R12 to R14) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
 
 Mutants that survive
 ====================
@@ -301,6 +301,11 @@ With every input free, the miter fails on both mutants, and the traces show what
      - 36 s, 17 s
      - fail at steps 7 and 5, with every input free
 
+Release 1.5 changed ``pfe_binning`` and ``pfe_gather``, which the two rule tasks and the front tasks read; ``pfe_window`` and ``pfe_point_in`` are release 1.4's.
+The sign-off's draw on release 1.5's RTL has the same two survivors, 13 and 101, at the same lines.
+On that RTL gather_rule (5 s), point_in_rule (under 1 s), m101_rules_induct (12 s) and m101_hints_pdr (23 s) were run again and hold, and control_bmc fails at step 1 as before (``MUTANTS`` made by ``checks/proofs/mutate.py``).
+identity_prove, m101_rules_prove and the bounded tasks were not run again: the first two elaborate only ``pfe_window`` and the miter, both unchanged, and mutant 95, the subject of the front tasks, is caught by the bench.
+
 The warm tasks start from the state that the initial clear of 257 cycles leaves, written by hand, because bounded runs from reset took 45 to 70 minutes to pass the clear.
 Those runs from reset (m95_free_bmc, m101_free_bmc, m95_rules_bmc, m101_rules_bmc, m95_front_bmc) were stopped or timed out without a trace and count as no answer.
 The lists of registers that start equal and that the helper assertions compare are kept by hand, so a new register in ``pfe_window`` would start unequal and make the miter fail, not pass.
@@ -329,7 +334,7 @@ Each one was seen to fail on a bad input.
      - no control output is unknown after both resets in a four-state netlist simulation, run at each grade's compute clock (``--period-ps 909`` and ``--period-ps 833``, both in ``make signoff``'s back-checks)
      - a netlist with ``rst_n`` left open
    * - ``checks/loop_report.tcl``
-     - setup at SS and hold at FF into the two one-cycle loops and the weight bus, from each start class (the loop register, its clear or control, its data), with cell and wire delay apart, at each grade (``SDC_GRADE`` 1g1 and 1g2, ``build/pfe/loop_report_1g1.txt`` and ``loop_report_1g2.txt``)
+     - setup at SS and hold at FF into the two one-cycle loops and the weight bus (from the weight macro's clock pin to the lane groups since release 1.5), from each start class (the loop register, its clear or control, its data), with cell and wire delay apart, at each grade (``SDC_GRADE`` 1g1 and 1g2, ``build/pfe/loop_report_1g1.txt`` and ``loop_report_1g2.txt``)
      - a missing database, and a start pattern that matches no register
    * - ``checks/clock_report.tcl``
      - skew and insertion delay of each clock, for gated and free branches apart (at the flow's grade, since the tree is one for both), and the flops behind a clock gate by unit, with every free flop named in ``checks/free_clock_registers.txt``
@@ -350,7 +355,7 @@ Each one was seen to fail on a bad input.
      - ID read from the final netlist gives 0x50460013 as built and 0x504600EC with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the trial's netlist gives 0x50460014
      - a claim of revision 0x12 for the final netlist, a netlist with one revision tie removed, and a claim of 0x13 for the trial's netlist
    * - release digest (``flow/back.mk``)
-     - the rebuilt final DEF and netlist of release 1.4 match ``flow/release_1_4.sha256``
+     - the rebuilt final DEF and netlist of release 1.5 match ``flow/release_1_5.sha256``
      - a final DEF with one spare moved
    * - patch step (``flow/eco_patch.py``)
      - each source patch of a metal change applies exactly (no fuzz, offset or reject) to a fresh copy of the release's sources
@@ -373,6 +378,9 @@ Each one was seen to fail on a bad input.
    * - ``checks/lef_pins.py``
      - the hand-off LEF's SIZE, pin shapes and obstructions equal release 1.3's, kept in ``checks/release_1_3_lef_pins.txt``, so either release fits the SoC's floorplan; a copy with other whitespace and number formats and the shapes in another order passes
      - a pin moved, a pin missing, an extra pin, the SIZE one row taller, an obstruction lowered by 0.5 um, a LEF without its MACRO, SIZE or OBS, a line it cannot parse in a pin and in the obstructions, a LEF cut short, and a missing LEF or reference (``tests/test_lef_pins.py``, in ``make ci``)
+   * - ``checks/power_breakdown.py``
+     - the sign-off's per-instance power of each grade by unit and class, with that grade's SRAM figures added, summing to power_mw within 1% (``make power-breakdown``, in ``make signoff``)
+     - a line short of a column, a word for a number, a total that is not the sum of its parts, a changed header, the requantizer's lines removed, no instance, the weight macro removed, no table, no power_mw, and the 1.1 GHz run read with the 1.2 GHz figures (``tests/test_power_breakdown.py``, in ``make test-back-checks``)
 
 The spare flops (``spare_*``) have their clock pins on a tie cell until an ECO wires them.
 The clock report leaves them out of its counts, and the views check accepts the timer's warning on unclocked register pins only when every pin it names belongs to a spare.
