@@ -3,7 +3,7 @@ Dapitan-PFE Integration Notes
 =============================
 
 The block is handed to SoC integration as a flat hard macro named ``pfe``.
-``make views`` writes every view of release 1.4 into ``build/pfe/views`` from the final layout, and ``make signoff`` rebuilds them from a clean checkout.
+``make views`` writes every view of release 1.5 into ``build/pfe/views`` from the final layout, and ``make signoff`` rebuilds them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -32,13 +32,13 @@ The constraints of both modes at both grades derate the macros' timing by 10% at
 The timing models agree with the flat timing of the routed block when they are read with the block's own derates in force (5% on cells and nets, 10% on the macros), so the SoC's timing applies its usual derates to the block's arcs as well.
 Each model counts the block's clock tree into its arcs, so the SoC's timing adds no latency at the block's clock pins, while its clock tree builder takes the mean insertion delay of `Clocks and resets`_ as each pin's own delay to balance the block's registers with its own.
 The resets' maximum delay, 0.9 ns at the 1.1 GHz grade and 833 ps at the 1.2 GHz grade, ignores clock latency inside the block, which a timing model cannot express, so the models time it with the latency counted.
-The slack of ``rst_n`` at SS is 565 ps flat and 693 ps in the model at 0.9 ns (run R16), and 498 ps flat and 626 ps in the model at 833 ps (the views check of commit 88bbabe, on the release's layout).
+The slack of ``rst_n`` at SS is 539 ps flat and 703 ps in the model at 0.9 ns, and 472 ps flat and 636 ps in the model at 833 ps (views check of run R17).
 
 
 Grades
 ======
 
-Release 1.4 is one layout signed off at two grades.
+Release 1.5, like release 1.4, is one layout signed off at two grades.
 The grade is the clock at which the SoC runs the instance, and the SoC reads the constraints of that grade.
 The GDS, the LEF, the netlist, the parasitics and the two timing models are one set for both grades.
 
@@ -64,9 +64,9 @@ The GDS, the LEF, the netlist, the parasitics and the two timing models are one 
 
 The two pairs differ only in the compute period and in the maximum delays of the crossings and resets, which the 1.2 GHz grade holds to one compute period in both modes.
 The uncertainty on ``clk`` (27 ps for setup, 8 ps for hold), the OCV, ``hclk`` at 2.5 ns and the port delays are the same, and the port delays are absolute (`Port budgets`_).
-Synthesis and every layout stage closed the layout against the 1.2 GHz constraints, so the 1.1 GHz grade keeps 76 ps more setup slack: +109.1 ps at SS at 1.1 GHz and +33.1 ps at 1.2 GHz, with +11.1 ps of hold at FF at both (run R16).
+Synthesis and every layout stage closed the layout against the 1.2 GHz constraints, so the 1.1 GHz grade keeps 76 ps more setup slack: +110.5 ps at SS at 1.1 GHz and +34.5 ps at 1.2 GHz, with +8.2 ps of hold at FF at both (run R17).
 
-Release 1.4 fits the SoC as release 1.3 did.
+Releases 1.4 and 1.5 fit the SoC as release 1.3 did.
 Its LEF has the SIZE, pin shapes and obstructions of release 1.3's LEF, which ``checks/lef_pins.py`` holds in ``make ci`` against ``checks/release_1_3_lef_pins.txt``, a committed copy of those sections of release 1.3's LEF.
 Everything inside the outline is placed and routed anew, the spares and the revision ties included.
 
@@ -74,12 +74,12 @@ Everything inside the outline is placed and routed anew, the spares and the revi
 Checks of the views
 ===================
 
-``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R16, all passed):
+``make signoff`` reads the views back once they are written, and fails if any of these does not hold (run R17, all passed):
 
 - Each of the 354 ports of ``pfe.v`` is in ``pfe.lef``, both timing models and the SDC of both modes at both grades, with the same direction and width, and each LEF pin lies on the edge given in `Pin map`_.
 - ``pfe.lef``, read by OpenROAD's LEF reader after the kit's own technology LEF, gives no message about a layer or any error, and its obstructions cover the outline except the 18 x 18 um square on the implant layers, M1 to M7 and V1 to V6, and the whole outline on V7 to M9, with nothing inside the square on the open layers.
 - The SDC of each mode at each grade, read on ``pfe.v`` with ``pfe.spef`` at SS and at FF, gives no message and leaves no endpoint unconstrained.
-- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints, the functional mode's at each grade. The largest difference was 0.6 ps (``hrdata[28]``, setup at SS) at 1.1 GHz in run R16, and the same at 1.2 GHz in the views check of commit 88bbabe, which added the second grade's comparison. The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
+- At each corner, each model's setup, hold and clock-to-output slack at every port group (point input, feature output, AHB, resets, scan) is within 3 ps of the flat routed timing of ``pfe.v`` under the same constraints, the functional mode's at each grade. The largest difference was 0.6 ps at both grades in run R17 (``hrdata[28]`` and ``scan_out[11]``, setup at SS). The 3 ps bound stands above the rounding of the models' tables and the interpolation between their slew and load points, and below any error of an arc or a corner, which shifts slack by tens of ps.
 
 The check was seen to fail on eleven doctored copies of the views: a LEF pin dropped, a setup arc 50 ps late, a clock-to-output that counts the clock port's driver, the SS model given as the FF one, an SDC line that names a pin that does not exist, a scan output without its delay, the parasitics missing, an M3 obstruction reaching 0.5 um into the square, the square left open on M8, an OVERLAP shape, and release 1.2.1's obstructions over the whole outline.
 
@@ -91,7 +91,7 @@ Pin map
 
 Signal pins are 24 nm wide and 84 nm deep, on M4 along the west and east edges and on M5 along the north edge.
 The south edge has none.
-Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R16 gives them, unchanged since release 1.0.
+Positions are the pin centers in um from the block's lower left corner, as ``pfe.lef`` of run R17 gives them, unchanged since release 1.0.
 The LEF pin check holds every pin shape equal to release 1.3's (`Grades`_).
 
 .. list-table::
@@ -147,9 +147,9 @@ The LEF pin check holds every pin shape equal to release 1.3's (`Grades`_).
 Spare cells
 ===========
 
-The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all, placed in the base layers of release 1.4 (run R16), all of them free.
-They are 1.49% of the 37,636 standard cells placed before them and take 68.32 um2.
-With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.48% to 51.74%.
+The block holds 33 clusters of spare cells for metal-only changes, 561 cells in all, placed in the base layers of release 1.5 (run R17), all of them free.
+They are 1.50% of the 37,380 standard cells placed before them and take 68.32 um2.
+With the formula of the starting utilization (cells and macros over the core area), they raise the placed design from 51.16% to 51.42%.
 The stage ``3_4_spares`` adds them after placement and before the clock tree, and the tree stage starts from its database.
 
 Each cluster has the same mix, chosen for the fixes that this design is likely to need.
@@ -228,11 +228,11 @@ They are in no scan chain.
 The stage counts the placed standard cells in a grid of 8 by 6 regions of 23.73 x 23.62 um over the core and shares the clusters among the regions in proportion, by largest remainder.
 A region that takes two clusters is cut into equal shares of its cells along its longer side.
 Each cluster goes to the placed cell nearest the centre of mass of its share, so no cluster lands in the keep-out, on a macro or in a channel without logic, and the legalizer then places its cells on free sites around that point.
-The 25 regions not listed below hold no cluster.
+The 24 regions not listed below hold no cluster.
 Most of them lie under the SRAM banks or the weight memory, and the others hold too little logic for a whole cluster.
 Positions are the centres of each cluster's cells in um from the block's lower left corner.
 
-.. list-table:: Clusters by region (run R16)
+.. list-table:: Clusters by region (run R17)
    :header-rows: 1
    :widths: 10 18 18 10 10 44
 
@@ -242,144 +242,150 @@ Positions are the centres of each cluster's cells in um from the block's lower l
      - Cells
      - Clusters
      - Cluster positions
+   * - 0,2
+     - 1.1 to 24.8
+     - 48.3 to 72.0
+     - 2028
+     - 2
+     - 01 (10.1, 59.9), 02 (19.9, 59.5)
    * - 0,3
      - 1.1 to 24.8
      - 72.0 to 95.6
-     - 1601
+     - 652
      - 1
-     - 01 (16.9, 84.4)
+     - 03 (15.2, 75.3)
    * - 1,2
      - 24.8 to 48.5
      - 48.3 to 72.0
-     - 1787
+     - 2089
      - 2
-     - 02 (30.2, 60.6), 03 (42.1, 59.3)
+     - 04 (30.8, 60.8), 05 (41.9, 62.0)
    * - 1,3
      - 24.8 to 48.5
      - 72.0 to 95.6
-     - 2229
-     - 2
-     - 04 (30.6, 85.3), 05 (42.1, 83.7)
+     - 1592
+     - 1
+     - 06 (39.1, 81.7)
    * - 2,2
      - 48.5 to 72.3
      - 48.3 to 72.0
-     - 1934
-     - 2
-     - 06 (55.0, 61.3), 07 (66.1, 62.0)
+     - 1578
+     - 1
+     - 07 (59.7, 61.8)
    * - 2,3
      - 48.5 to 72.3
      - 72.0 to 95.6
-     - 1533
-     - 1
-     - 08 (58.6, 81.1)
+     - 1934
+     - 2
+     - 08 (53.7, 84.8), 09 (64.6, 83.7)
    * - 4,1
      - 96.0 to 119.7
      - 24.7 to 48.3
-     - 796
+     - 702
      - 1
-     - 09 (117.2, 35.9)
+     - 10 (115.5, 36.0)
    * - 4,3
      - 96.0 to 119.7
      - 72.0 to 95.6
-     - 594
+     - 584
      - 1
-     - 10 (115.9, 83.0)
+     - 11 (115.7, 82.8)
    * - 4,4
      - 96.0 to 119.7
      - 95.6 to 119.2
-     - 1562
+     - 1537
      - 1
-     - 11 (107.9, 107.2)
+     - 12 (107.8, 106.4)
    * - 5,0
      - 119.7 to 143.4
      - 1.1 to 24.7
-     - 1188
+     - 1021
      - 1
-     - 12 (131.1, 18.9)
+     - 13 (131.0, 19.8)
    * - 5,1
      - 119.7 to 143.4
      - 24.7 to 48.3
-     - 1747
+     - 1846
      - 2
-     - 13 (124.6, 34.8), 14 (137.9, 34.2)
+     - 14 (125.0, 35.6), 15 (136.6, 33.8)
    * - 5,2
      - 119.7 to 143.4
      - 48.3 to 72.0
-     - 1262
+     - 1179
      - 1
-     - 15 (131.2, 60.5)
+     - 16 (131.0, 60.8)
    * - 5,3
      - 119.7 to 143.4
      - 72.0 to 95.6
-     - 889
+     - 988
      - 1
-     - 16 (125.4, 84.4)
+     - 17 (129.0, 85.3)
    * - 5,4
      - 119.7 to 143.4
      - 95.6 to 119.2
-     - 1267
+     - 1425
      - 1
-     - 17 (130.8, 106.9)
+     - 18 (133.0, 108.3)
+   * - 5,5
+     - 119.7 to 143.4
+     - 119.2 to 142.8
+     - 552
+     - 1
+     - 19 (136.2, 123.5)
    * - 6,0
      - 143.4 to 167.2
      - 1.1 to 24.7
      - 687
      - 1
-     - 18 (151.6, 18.9)
+     - 20 (153.0, 20.1)
    * - 6,1
      - 143.4 to 167.2
      - 24.7 to 48.3
-     - 2145
+     - 2014
      - 2
-     - 19 (149.2, 36.2), 20 (160.5, 37.4)
+     - 21 (149.9, 34.6), 22 (160.3, 37.0)
    * - 6,2
      - 143.4 to 167.2
      - 48.3 to 72.0
-     - 1921
+     - 1816
      - 2
-     - 21 (152.5, 61.0), 22 (161.3, 60.1)
+     - 23 (151.5, 60.1), 24 (161.6, 60.1)
    * - 6,3
      - 143.4 to 167.2
      - 72.0 to 95.6
-     - 1822
-     - 2
-     - 23 (151.1, 83.3), 24 (162.9, 84.9)
+     - 1684
+     - 1
+     - 25 (157.6, 83.7)
    * - 6,4
      - 143.4 to 167.2
      - 95.6 to 119.2
-     - 2070
+     - 1747
      - 2
-     - 25 (151.6, 108.5), 26 (162.9, 106.9)
-   * - 6,5
-     - 143.4 to 167.2
-     - 119.2 to 142.8
-     - 625
-     - 1
-     - 27 (157.7, 123.1)
+     - 26 (150.4, 108.5), 27 (163.0, 107.5)
    * - 7,1
      - 167.2 to 190.9
      - 24.7 to 48.3
-     - 1457
+     - 1349
      - 1
-     - 28 (178.5, 39.0)
+     - 28 (179.3, 39.1)
    * - 7,2
      - 167.2 to 190.9
      - 48.3 to 72.0
-     - 1796
+     - 1699
      - 2
-     - 29 (172.1, 60.2), 30 (184.5, 60.6)
+     - 29 (172.2, 59.8), 30 (185.3, 59.5)
    * - 7,3
      - 167.2 to 190.9
      - 72.0 to 95.6
-     - 1798
+     - 1888
      - 2
-     - 31 (172.9, 83.3), 32 (184.2, 83.6)
+     - 31 (172.0, 83.8), 32 (183.6, 83.8)
    * - 7,4
      - 167.2 to 190.9
      - 95.6 to 119.2
-     - 987
+     - 1496
      - 1
-     - 33 (175.6, 104.8)
+     - 33 (173.8, 106.1)
 
 ``build/pfe/3_4_spares.txt`` gives these figures for each build, and ``build/pfe/3_4_spares.tsv`` lists every spare with its cell, position and cluster.
 
@@ -387,9 +393,9 @@ Revision ties
 =============
 
 Each bit of the revision field of ID (*Dapitan-PFE Interface*, section Block identity) has a high and a low tie, ``u_ahb_regs.u_revision.bitI_tie_hi`` and ``u_ahb_regs.u_revision.bitI_tie_lo``, of which only one drives a load.
-Releases 1.3 and 1.4 read revision 0x13, so bits 0, 1 and 4 use their high ties and the other bits their low ties.
+Releases 1.3, 1.4 and 1.5 read revision 0x13, so bits 0, 1 and 4 use their high ties and the other bits their low ties.
 The spare stage places the open tie on a site that abuts the driving one, in the same row or in the row above or below, and fixes both with dont_touch.
-Where no such site is free, the legalizer moves the open tie to the nearest free site: in run R16 bit 6's open tie lies in the row below, 0.108 um to the side of its driving tie, and the other seven abut theirs.
+Where no such site is free, the legalizer moves the open tie to the nearest free site: in run R17 bit 3's open tie lies in the row above, 0.378 um to the side of its driving tie, and the other seven abut theirs.
 A metal change sets a bit by moving its net from one tie to the other.
 The stage stops when any of the 16 ties is missing or when a bit has not exactly one tie that drives a load.
 The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460013 and 0x504600EC.
@@ -413,7 +419,7 @@ The timer lists the spare flops' clock pins as unclocked register pins when ``pf
 Metal changes
 =============
 
-A metal-only change of release 1.4 keeps every layer of the final database but the metal that it routes.
+A metal-only change of release 1.5 keeps every layer of the final database but the metal that it routes.
 Its RTL, testbench and model changes are written as patches against the release's sources, and ``flow/eco_patch.py`` applies them with ``--fuzz=0`` to a fresh copy and regenerates the cases there.
 The stage ``5_5_eco`` (``flow/metal_eco.py``) applies an edit list of reconnections, spares and tie moves to the final DEF.
 Each spare is the free one of its kind nearest the mean place of the pins that it serves, taken in the order of the list.
@@ -423,9 +429,9 @@ The stage stops unless cells, pins, supply wiring and every other net, the clock
 ``make ci`` runs this on every build of the release through the trial change in ``tests/cases/eco_trial``, which is never shipped.
 The trial makes STATUS bit 1 read 1 while the engine is stopped, and moves the revision to 0x14.
 It takes one spare inverter, reconnects the read path's inverter to it and moves three ties.
-On release 1.4's layout (``make trial`` on the working build, whose final DEF and netlist are the release's) the spare was ``spare_11_inverter_2``, 13.6 um from the running status's synchronizer and read inverter, the stage routed 9 nets on M1 to M5 with no router violation, and the paths through the changed nets kept +2141.7 ps of setup at SS and +24.6 ps of hold at FF. The changed wiring crosses DRC windows 209, 210, 229, 230 and 231.
+On release 1.5's layout (``make trial`` on the working build, whose final DEF and netlist are the release's) the spare was ``spare_12_inverter_2``, 12.3 um from the running status's synchronizer and read inverter, the stage routed 9 nets on M1 to M5 with no router violation, and the paths through the changed nets kept +2144.4 ps of setup at SS and +22.9 ps of hold at FF. The changed wiring crosses DRC windows 209, 210, 230 and 231.
 ``make trial`` runs the patched testbench on the patched RTL, reads ID 0x50460014 from the trial's netlist, reports the paths through the changed nets, and proves the trial's final netlist equal to its synthesized patched RTL.
-A real change is written the same way, its edit list naming nets of the release's final netlist, which ``flow/release_1_4.sha256`` holds fixed.
+A real change is written the same way, its edit list naming nets of the release's final netlist, which ``flow/release_1_5.sha256`` holds fixed.
 
 Placement in the SoC
 ====================
@@ -473,8 +479,9 @@ An OVERLAP shape cannot be added to the LEF either, since OpenROAD's LEF reader 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``).
 The SoC grid must join every strap.
 One GDS serves both grades, and the block draws more at 1.2 GHz, so the 1.2 GHz figures bind whichever grade the SoC runs the instance at.
-The block's own static drop at 1.2 GHz, fed over all its straps, is 1.34% on VDD and 1.33% on VSS at 41.35 mW, against 1.23% and 1.22% at 38.01 mW at 1.1 GHz (run R16, workload at TT).
-Of the 3% allowed per rail, the SoC's grid and bumps may therefore take up to 1.65% (3% less the block's 1.3446% on VDD at 1.2 GHz, rounded down).
+The block's own static drop at 1.2 GHz, fed over all its straps, is 1.36% on VDD and 1.34% on VSS at 38.85 mW, against 1.24% and 1.23% at 35.72 mW at 1.1 GHz (run R17, workload at TT).
+Release 1.5 draws 2.50 mW less than release 1.4 at 1.2 GHz, yet its drop on VDD is 0.02 points higher (release 1.4: 1.34% at 41.35 mW), a difference that was not analysed further: the drop depends on where the new placement draws its current as well as on the total.
+Of the 3% allowed per rail, the SoC's grid and bumps may therefore take up to 1.64% (3% less the block's VDD drop at 1.2 GHz, rounded down).
 
 
 Clocks and resets
@@ -490,14 +497,14 @@ Clocks and resets
      - Insertion delay at FF
    * - ``clk``
      - 909 ps (1.1 GHz grade), 833 ps (1.2 GHz grade)
-     - 198 to 220 ps, mean 213 ps
-     - 122 to 139 ps, mean 132 ps
+     - 202 to 221 ps, mean 215 ps
+     - 125 to 138 ps, mean 134 ps
    * - ``hclk``
      - 2.5 ns
-     - 129 to 136 ps, mean 134 ps
-     - 79 to 84 ps, mean 83 ps
+     - 130 to 137 ps, mean 135 ps
+     - 79 to 85 ps, mean 83 ps
 
-The ranges are those of the clock report of run R16, over every register and both gated and free branches, and the means are the sign-off's mean clock arrival at the registers.
+The ranges are those of the clock report of run R17, over every register and both gated and free branches, and the means are the sign-off's mean clock arrival at the registers.
 The tree is one for both grades, so its delays are the same at either.
 
 The two clocks are asynchronous. Every crossing between them is synchronized inside the block and bounded by a maximum delay of 0.9 ns at the 1.1 GHz grade and 833 ps at the 1.2 GHz grade.
@@ -533,7 +540,7 @@ Port budgets
 
 The budgets assume a driver no stronger than ``BUFx4_ASAP7_75t_R`` and a load of 10 fF on each output.
 They are absolute and the same at both grades, so at 1.2 GHz they leave the block 76 ps less of the ``clk`` cycle.
-The tightest is ``m_axis_tready``, which enables the output registers and the clock gate over the feature data: its path keeps +48.1 ps of setup at SS at 1.2 GHz and +124.1 ps at 1.1 GHz (run R16).
+The tightest is ``m_axis_tready``, which enables the output registers and the clock gate over the feature data: its path keeps +50.7 ps of setup at SS at 1.2 GHz and +126.7 ps at 1.1 GHz (views check of run R17).
 Every switching port meets exactly one buffer inside the block.
 
 
