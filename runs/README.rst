@@ -161,3 +161,12 @@ in the file named in its first column.
      - 1 track on 1 M5 edge over the adjusted capacity, none over the physical
      - 0 markers
      - 7,052 um2 cells
+   * - ``r17_release``
+     - 05f1480
+     - release 1.5, power recovered at both grades (35.72 and 38.85 mW), function and pins unchanged
+     - +110.5 ps (1.1 GHz), +34.5 ps (1.2 GHz)
+     - 0
+     - +8.2 ps
+     - 1 track on 1 edge over the adjusted capacity, none over the physical
+     - 0 markers
+     - 6,982 um2 cells
