@@ -469,8 +469,11 @@ CI
 mutant checks, the flow through placement with the floorplan check and its bad inputs, the
 placed equivalence, the early sign-off of both grades, the final database held to the digest, the
 views check at both grades, the LEF pin check with its cases, the keep-out and router checks, the
-ID read and the trial with its bad inputs). Its measured time on a clean clone is given below by the
-commit that follows this record.
+ID read and the trial with its bad inputs). ``.ci/run`` on a clean clone of commit 5de97f3 (the
+README's commit, after this record's) with an empty ``HOME`` on an idle machine passed in 772 s and
+reproduced the release's digest: the mutant check took 147 s and the early sign-off of each grade
+about 105 s, one after the other. Release 1.4's CI took 570 s on commit 5a8d597; the difference was
+not broken down further. The commit that gives this time changes documents only.
 
 Not checked
 -----------
