@@ -1,5 +1,15 @@
 include tools/tools.mk
 
+# VARIANT names the macro that a build makes: pfe (release 1.5, both grades) or pfe_compact, the
+# compact derivative at 1.1 GHz, laid out from release 1.5's synthesized netlist with the settings
+# and outline of its own (flow/compact.mk)
+VARIANT ?= pfe
+ifeq ($(VARIANT),pfe_compact)
+include flow/compact.mk
+else ifneq ($(VARIANT),pfe)
+$(error no variant $(VARIANT): pfe or pfe_compact)
+endif
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/pfe
@@ -10,15 +20,17 @@ SIGNOFF_CONFIG_1G2 ?= signoff/pfe_1g2.toml
 THREADS := 4
 
 NETLIST := $(BUILD)/1_synth.v
+SYNTH_STAGES ?= $(BUILD)/synth/stages
 PLACED := $(BUILD)/3_3_place
-STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
+FLOW_SETTINGS ?=
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FILE)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KEEPOUT_BAND := $(BUILD)/keepout_band
 
 .PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
-  ci-release clean FORCE
+  ci-release ci-compact clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -36,7 +48,8 @@ define timed
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 endef
 
-# synthesis
+# synthesis, of release 1.5 only: a derivative takes release 1.5's netlist (flow/compact.mk)
+ifeq ($(VARIANT),pfe)
 $(BUILD)/1_synth.sha: $(RTL) tools/synth.tcl $(SDC_FILE) FORCE
 	$(call content,$@,$(RTL) tools/synth.tcl $(SDC_FILE),$(SYNTH) $(SYNTH_EFFORT))
 
@@ -46,12 +59,14 @@ $(NETLIST): $(BUILD)/1_synth.sha
 	  RTL_FILES="$(RTL)" SYNTH_NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) > $(BUILD)/1_synth.log 2>&1)
 	python3 flow/unit_cells.py $@ > $(BUILD)/1_synth_units.txt
 
+endif
+
 # outline, macro and pin plan from the synthesized area
-$(BUILD)/2_0_plan.sha: $(NETLIST) flow/floorplan.py flow/settings.tcl FORCE
-	$(call content,$@,$(NETLIST) flow/floorplan.py flow/settings.tcl,$(CELL_LEFS) $(MACRO_LEFS))
+$(BUILD)/2_0_plan.sha: $(NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SETTINGS) FORCE
+	$(call content,$@,$(NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SETTINGS),$(CELL_LEFS) $(MACRO_LEFS))
 
 $(BUILD)/floorplan_plan.tcl: $(BUILD)/2_0_plan.sha
-	python3 flow/floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	python3 flow/floorplan.py --settings flow/settings.tcl $(FLOW_SETTINGS) --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --tcl $@ --json $(BUILD)/floorplan_plan.json
 
 # clearance band along the keep-out's inner edges, read from the technology LEF by OpenROAD
@@ -69,7 +84,7 @@ $(BUILD)/$(1).sha: $(3) $(2) $(STAGE_COMMON) $(4) FORCE
 	$$(call content,$$@,$(3) $(2) $(STAGE_COMMON) $(4),$(PNR))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
-	$$(call timed,$(1),env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) \
+	$$(call timed,$(1),env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) FLOW_SETTINGS=$(FLOW_SETTINGS) \
 	  SYNTH_NETLIST=$(NETLIST) STAGE_IN=$(3) $(PNR) $(2) > $(BUILD)/$(1).log 2>&1)
 endef
 
@@ -88,22 +103,24 @@ spares: $(BUILD)/3_4_spares.odb
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED).odb
-	python3 checks/check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/2_2_scan.def \
+	python3 checks/check_floorplan.py --settings flow/settings.tcl $(FLOW_SETTINGS) --start $(BUILD)/2_2_scan.def \
 	  --placed $(PLACED).def --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 test-check-floorplan: $(PLACED).odb
-	python3 tests/test_check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/2_2_scan.def \
+	python3 tests/test_check_floorplan.py --settings flow/settings.tcl $(FLOW_SETTINGS) --start $(BUILD)/2_2_scan.def \
 	  --placed $(PLACED).def --lef $(CELL_LEFS) $(MACRO_LEFS) --work $(BUILD)/check_floorplan_test
 
 # the placed netlist, with scan_en held at 0, against the RTL
 equiv: $(PLACED).odb
-	$(call timed,equiv,$(EQUIV) --rtl "$(RTL)" --netlist $(PLACED).v --stages $(BUILD)/synth/stages \
+	$(call timed,equiv,$(EQUIV) --rtl "$(RTL)" --netlist $(PLACED).v --stages $(SYNTH_STAGES) \
 	  --platform $(PLATFORM_DIR) --work $(BUILD)/equiv --threads $(THREADS) > $(BUILD)/equiv.log 2>&1)
 
 # constraints and taps of the placed design, judged by sign-off at both grades
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/early
+ifeq ($(VARIANT),pfe)
 	signoff run $(SIGNOFF_CONFIG_1G2) --early $(PLACED).def --out $(BUILD)/early_1g2
+endif
 
 ci-flow: $(PLACED).odb check-floorplan
 
@@ -119,8 +136,13 @@ signoff-rtl:
 # The release is built from rtl/ through its placement, with its floorplan, scan, equivalence and
 # early sign-off checks, and on to its final database, held to the release's digest. The views are
 # read back, the keep-out, the router's rule check and the ID register are checked, and the
-# metal-change tooling runs a trial change on the final database, with its bad inputs.
-ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
+# metal-change tooling runs a trial change on the final database, with its bad inputs. The
+# derivative is laid out from the same netlist through its placement, with its floorplan, scan,
+# equivalence and early sign-off checks, and on to its final database, held to its digest.
+ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release ci-compact
+
+ci-compact: ci-flow
+	$(MAKE) --no-print-directory VARIANT=pfe_compact ci-flow test-check-floorplan equiv early final
 
 ci-release: final
 	$(MAKE) --no-print-directory keepout router-drc revision views-check lef-pins test-lef-pins trial test-trial

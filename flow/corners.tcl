@@ -1,4 +1,8 @@
 source flow/settings.tcl
+# a derivative's settings, where the build is one, override release 1.5's
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]

@@ -16,9 +16,10 @@ BANK = "fakeram_256x64"
 WEIGHTS = "fakeram7_64x256"
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow, a later file overriding an earlier one."""
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    for line in "\n".join(Path(path).read_text() for path in paths).splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             value = match.group(2)
@@ -139,7 +140,7 @@ def bits(ports, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, a later one overriding")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
@@ -168,19 +169,30 @@ def main():
     if cells.get(BANK) != 8 or cells.get(WEIGHTS) != 1:
         raise SystemExit(f"expected 8 {BANK} and 1 {WEIGHTS}, found {cells.get(BANK)} and {cells.get(WEIGHTS)}")
 
-    # frozen outline, checked against what the netlist needs at the placement density
+    # outline: frozen, or a core of the target utilization at the aspect ratio, snapped to the site
+    # width and row height, checked against what the netlist needs at the placement density
     margin = settings["core_margin"]
-    die_width = settings["die_width"]
-    die_height = settings["die_height"]
-    core_width = round(die_width - 2 * margin, 4)
-    core_height = round(die_height - 2 * margin, 4)
+    if "target_utilization" in settings:
+        aspect = settings["core_aspect_x"] / settings["core_aspect_y"]
+        target_area = (cell_area + macro_area) / settings["target_utilization"]
+        core_width = snap(math.sqrt(target_area * aspect), SITE_WIDTH)
+        core_height = snap(core_width / aspect, ROW_HEIGHT)
+        die_width = round(core_width + 2 * margin, 4)
+        die_height = round(core_height + 2 * margin, 4)
+        print(f"outline: {(cell_area + macro_area):.1f} um2 / {settings['target_utilization']} = {target_area:.1f} um2 of core, "
+              f"aspect {aspect:.4f}, snapped to {core_width} x {core_height} um, die {die_width} x {die_height} um")
+    else:
+        die_width = settings["die_width"]
+        die_height = settings["die_height"]
+        core_width = round(die_width - 2 * margin, 4)
+        core_height = round(die_height - 2 * margin, 4)
     core = (margin, margin, round(margin + core_width, 4), round(margin + core_height, 4))
     core_area = core_width * core_height
     density = cell_area / (core_area - macro_area)
     print(f"starting utilization {(cell_area + macro_area) / core_area:.4f}, "
           f"cell density outside the macros {density:.4f}, placement density {settings['place_density']}")
     if density > settings["place_density"]:
-        raise SystemExit(f"cells of {cell_area:.1f} um2 do not fit the frozen core at density {settings['place_density']}")
+        raise SystemExit(f"cells of {cell_area:.1f} um2 do not fit the core at density {settings['place_density']}")
     keepout = settings["keepout_size"]
 
     # banks: two rows of two mirrored pairs, pin edges facing a channel, read pins facing the band
@@ -211,10 +223,19 @@ def main():
     macros.sort(key=lambda macro: macro["index"])
     band = (round(south_y + bank_height, 4), north_y)
 
-    # weight macro: pins east, in the middle of the die, read pins as near its middle height as the rows allow
+    # weight macro: pins east, read pins as near the die's middle height as the rows allow, in the
+    # middle of the die or, where the core is too narrow for that, just east of the north row
     weight_width, weight_height = sizes[WEIGHTS]
     read_centre = sum(read_pins[WEIGHTS]) / 2
-    weight_x = snap(die_width / 2 - weight_width / 2, SITE_WIDTH, core[0])
+    column = settings.get("weight_column", "centre")
+    if column == "centre":
+        weight_x = snap(die_width / 2 - weight_width / 2, SITE_WIDTH, core[0])
+    elif column == "after_north_row":
+        weight_x = snap(row_offsets["north"][-1] + bank_width + gap, SITE_WIDTH, core[0], "up")
+    else:
+        raise SystemExit(f"no weight column {column}")
+    if weight_x + weight_width + halo > core[2]:
+        raise SystemExit("weight macro does not fit the core's width")
     lowest = core[1]
     highest = core[3] - weight_height
     for row, y in (("south", south_y), ("north", north_y)):

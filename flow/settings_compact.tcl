@@ -1,0 +1,19 @@
+# settings of the compact derivative, pfe_compact, read after flow/settings.tcl: only what differs
+# from release 1.5
+
+# outline: a 4:3 core at 70% starting utilization of release 1.5's synthesized netlist with scan
+# flops and the macros, snapped to the site and row grid by flow/floorplan.py
+set target_utilization 0.70
+set core_aspect_x 4
+set core_aspect_y 3
+
+# macros: bank channels near the specification's 6 um minimum, and the weight macro east of the
+# north bank row, since two bank rows leave too little height between them for it
+set bank_channel 6.0
+set weight_column after_north_row
+
+# grade: the derivative closes against 1.1 GHz only
+set flow_grade 1g1
+
+# placement: the rows are about 65% full once the tree and repairs are in
+set place_density 0.72
