@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 BANK = "fakeram_256x64"
 WEIGHTS = "fakeram7_64x256"
 # DEF orientation names: pins on the left edge in N (R0) and FS (MX), on the right in FN (MY) and S (R180)
@@ -14,9 +16,10 @@ PINS_LEFT = {"N", "FS"}
 PINS_RIGHT = {"FN", "S"}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow, a later file overriding an earlier one."""
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    for line in "\n".join(Path(path).read_text() for path in paths).splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             value = match.group(2).strip("{}")
@@ -232,7 +235,7 @@ def scan_loads(design, loads, pin_nets, net, chain):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, a later one overriding")
     parser.add_argument("--start", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after global placement and stitching")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -246,18 +249,34 @@ def main():
     die = placed["die"]
     width, height = die[2] - die[0], die[3] - die[1]
 
-    # frozen outline, and the starting utilization that it gives
-    frozen = (0.0, 0.0, settings["die_width"], settings["die_height"])
-    report.check(f"outline {width:.3f} x {height:.3f} um",
-                 all(abs(value - target) < 1e-3 for value, target in zip(die, frozen)),
-                 f"not the frozen {frozen[2]:.3f} x {frozen[3]:.3f} um")
+    # outline, and the starting utilization that it gives: the frozen outline of release 1.5, or a
+    # derivative's core at its target utilization and aspect ratio, to within one site and one row
     margin = settings["core_margin"]
-    core = (margin, margin, frozen[2] - margin, frozen[3] - margin)
+    utilization = start_utilization(start, cells)
+    if "target_utilization" in settings:
+        core = (margin, margin, die[2] - margin, die[3] - margin)
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        aspect = settings["core_aspect_x"] / settings["core_aspect_y"]
+        report.check(f"core {core_width:.3f} x {core_height:.3f} um at {settings['core_aspect_x']:g}:{settings['core_aspect_y']:g}",
+                     abs(core_height - core_width / aspect) <= ROW_HEIGHT / 2 + 1e-6,
+                     f"height {core_height:.3f} um, not {core_width / aspect:.3f} um to within half a row")
+        target = settings["target_utilization"]
+        # one site column or one row more or less moves the utilization by about this much
+        step = utilization * max(SITE_WIDTH / core_width, ROW_HEIGHT / core_height)
+        report.check(f"starting utilization {utilization:.4f} at the target {target}", abs(utilization - target) <= step,
+                     f"more than {step:.4f} from it")
+        report.check(f"die {width:.3f} x {height:.3f} um from the origin, the core {margin} um inside it",
+                     abs(die[0]) < 1e-6 and abs(die[1]) < 1e-6, f"die origin {die[0]}, {die[1]}")
+    else:
+        frozen = (0.0, 0.0, settings["die_width"], settings["die_height"])
+        report.check(f"outline {width:.3f} x {height:.3f} um",
+                     all(abs(value - target) < 1e-3 for value, target in zip(die, frozen)),
+                     f"not the frozen {frozen[2]:.3f} x {frozen[3]:.3f} um")
+        core = (margin, margin, frozen[2] - margin, frozen[3] - margin)
     rows = placed["rows"]
     extent = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[3] for row in rows))
-    report.check("core rows within the frozen core", extent[0] >= core[0] - 1e-3 and extent[1] >= core[1] - 1e-3
+    report.check("core rows within the core", extent[0] >= core[0] - 1e-3 and extent[1] >= core[1] - 1e-3
                  and extent[2] <= core[2] + 1e-3 and extent[3] <= core[3] + 1e-3, f"rows span {extent}")
-    utilization = start_utilization(start, cells)
     report.check(f"starting utilization {utilization:.4f}", utilization <= settings["place_density"],
                  f"above the placement density {settings['place_density']}")
 

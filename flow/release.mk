@@ -3,9 +3,21 @@
 
 VIEWS := $(BUILD)/views
 REVISION := 0x13
-RELEASE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: views picture signoff signoff-release power-breakdown test-power-breakdown back-checks loop-report clock-report vt-share keepout scan-shift xprop \
+# what differs between the variants: the grades that judge the layout, the clock tree's grade, and
+# the views' modes
+ifeq ($(VARIANT),pfe)
+CLOCK_GRADE := 1g2
+VIEWS_MODES := --modes func shift func_1g2 shift_1g2 --model-modes func func_1g2
+VIEW_FILES := $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib $(VIEWS)/pfe_func.sdc
+else
+CLOCK_GRADE := 1g1
+VIEWS_MODES := --modes func shift --model-modes func
+VIEW_FILES := $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib
+endif
+RELEASE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS)
+
+.PHONY: handoff handoff-check test-handoff-check views picture signoff signoff-release power-breakdown test-power-breakdown back-checks loop-report clock-report vt-share keepout scan-shift xprop \
   revision router-drc views-check lef-pins test-lef-pins test-back-checks
 
 define timed_in
@@ -27,9 +39,37 @@ $(VIEWS)/pfe_func.sdc: $(VIEWS)/pfe_ff.lib $(GRADE_1G1_SDC)
 	$(call timed_in,$(BUILD),7_views_sdc_1g1,$(RELEASE_ENV) CORNERS=ss SDC_GRADE=1g1 VIEWS_SDC_ONLY=1 STAGE_IN=$(FINAL).odb \
 	  $(PNR) flow/views.tcl > $(BUILD)/7_views_sdc_1g1.log 2>&1)
 
-views: $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib $(VIEWS)/pfe_func.sdc
+# At the derivative's grade, 1.1 GHz, the slow corner's session writes the constraints.
+views: $(VIEW_FILES)
 
-# picture of the final layout for the documents, drawn without a display
+# the derivative's hand-off views: the signed-off views of module pfe with the macro renamed, held
+# to them but for the name (checks/handoff_check.py)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_NAME := pfe_compact
+
+$(HANDOFF)/$(HANDOFF_NAME).gds: $(VIEW_FILES) flow/handoff.py
+	$(call timed_in,$(BUILD),7_handoff,python3 flow/handoff.py --views $(VIEWS) --name $(HANDOFF_NAME) --out $(HANDOFF) \
+	  > $(BUILD)/7_handoff.log 2>&1)
+	@cat $(BUILD)/7_handoff.log
+
+ifeq ($(VARIANT),pfe_compact)
+handoff: $(HANDOFF)/$(HANDOFF_NAME).gds
+else
+handoff:
+	@echo "handoff: release 1.5's views are named pfe, as signed off"
+endif
+
+handoff-check: $(HANDOFF)/$(HANDOFF_NAME).gds
+	@python3 checks/handoff_check.py --signed $(VIEWS) --handoff $(HANDOFF) --name $(HANDOFF_NAME) \
+	  > $(BUILD)/handoff_check.log 2>&1; status=$$?; \
+	  grep -h '^handoff_check:' $(BUILD)/handoff_check.log && exit $$status; echo "handoff_check: FAIL no result, log $(BUILD)/handoff_check.log"; exit 1
+
+test-handoff-check: $(HANDOFF)/$(HANDOFF_NAME).gds
+	python3 tests/test_handoff_check.py --signed $(VIEWS) --handoff $(HANDOFF) --name $(HANDOFF_NAME) \
+	  --work $(BUILD)/bad_inputs/handoff
+
+# picture of the final layout for the documents, drawn without a display, at 0.3 um a pixel for
+# either variant
 $(BUILD)/layout.png: $(FINAL).ok flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) openroad -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
@@ -44,15 +84,32 @@ $(BUILD)/layout_keepout.png: $(FINAL).ok flow/picture_keepout.py
 picture: $(BUILD)/layout.png $(BUILD)/layout_keepout.png
 
 # Sign-off rebuilds whatever is out of date, from synthesis to the GDS and views, then runs the
-# project's layout checks and the whole sign-off. Every part runs before any result counts.
+# project's layout checks and the whole sign-off. Every part runs before any result counts. From
+# release 1.5's build (VARIANT pfe) it takes the derivative too: both layouts are built first, then
+# each one's checks, and the three sign-offs run side by side.
+ifeq ($(VARIANT),pfe)
 signoff: final views picture check-floorplan
+	@$(MAKE) --no-print-directory VARIANT=pfe_compact final views handoff picture check-floorplan
+	@status=0; $(MAKE) --no-print-directory back-checks || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=pfe_compact back-checks || status=1; \
+	  $(MAKE) --no-print-directory signoff-release || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown || status=1; exit $$status
+else
+signoff: final views handoff picture check-floorplan
 	@status=0; $(MAKE) --no-print-directory back-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-release || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown || status=1; exit $$status
+endif
 
-# Both grades judge the one build side by side, each in a folder of its own, so that neither waits
-# an hour for the other.
+# The configurations judge their builds side by side, each in a folder of its own, so that none waits
+# an hour for another: release 1.5 at both grades and the derivative from release 1.5's build, the
+# derivative alone from its own.
 SIGNOFF_OUT := build/signoff
+ifeq ($(VARIANT),pfe)
+SIGNOFF_RUNS := pfe pfe_1g2 pfe_compact
+else
+SIGNOFF_RUNS := pfe_compact
+endif
 
 define signoff_timed
 	start=$$(date +%s); signoff run -j $(THREADS) $(1) --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).log 2>&1; status=$$?; \
@@ -61,11 +118,10 @@ endef
 
 signoff-release:
 	@mkdir -p $(SIGNOFF_OUT)
-	@( $(call signoff_timed,$(SIGNOFF_CONFIG),pfe) ) & first=$$!; \
-	  ( $(call signoff_timed,$(SIGNOFF_CONFIG_1G2),pfe_1g2) ) & second=$$!; \
-	  wait $$first; status_1g1=$$?; wait $$second; status_1g2=$$?; \
-	  tail -n 2 $(SIGNOFF_OUT)/pfe.log $(SIGNOFF_OUT)/pfe_1g2.log; \
-	  test $$status_1g1 -eq 0 -a $$status_1g2 -eq 0
+	@pids=""; for run in $(SIGNOFF_RUNS); do \
+	  ( $(call signoff_timed,signoff/$$run.toml,$$run) ) & pids="$$pids $$!"; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for run in $(SIGNOFF_RUNS); do tail -n 2 $(SIGNOFF_OUT)/$$run.log; done; exit $$status
 
 # power of each grade's sign-off run by unit and class, with that grade's SRAM figures, held to its
 # power_mw within 1%
@@ -75,8 +131,11 @@ define power_breakdown
 endef
 
 power-breakdown:
+ifeq ($(VARIANT),pfe)
 	$(call power_breakdown,pfe)
 	$(call power_breakdown,pfe_1g2)
+endif
+	$(call power_breakdown,pfe_compact)
 
 # the breakdown passes a sign-off power run and fails on doctored copies of its table
 test-power-breakdown:
@@ -90,13 +149,15 @@ define layout_check
 	  grep -h '^$(1):' $(BUILD)/$(1)_$(2).log && exit $$status; echo "$(1): FAIL no result, log $(BUILD)/$(1)_$(2).log"; exit 1
 endef
 
-# loops at both grades, the clock tree at the flow's
+# loops at each grade, the clock tree at the flow's
 loop-report: $(FINAL).ok
 	$(call layout_check,loop_report,1g1)
+ifeq ($(VARIANT),pfe)
 	$(call layout_check,loop_report,1g2)
+endif
 
 clock-report: $(FINAL).ok
-	$(call layout_check,clock_report,1g2)
+	$(call layout_check,clock_report,$(CLOCK_GRADE))
 
 vt-share: $(FINAL).ok
 	python3 checks/vt_share.py --def $(FINAL).def
@@ -112,8 +173,10 @@ scan-shift: $(FINAL).ok
 xprop: $(FINAL).ok
 	python3 checks/xprop.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --period-ps 909 --work $(BUILD)/xprop_1g1
+ifeq ($(VARIANT),pfe)
 	python3 checks/xprop.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --period-ps 833 --work $(BUILD)/xprop_1g2
+endif
 
 # ID register read from the final netlist, as built and with every revision bit moved to its other tie
 revision: $(FINAL).ok
@@ -126,21 +189,34 @@ router-drc: $(FINAL).ok
 	  grep -h '^router_drc:' $(BUILD)/router_drc.log && exit $$status; echo "router_drc: FAIL no result, log $(BUILD)/router_drc.log"; exit 1
 
 # hand-off views read back against the final netlist and its routed timing
-views-check: $(VIEWS)/pfe_func.sdc
-	@$(RELEASE_ENV) python3 checks/views_check.py --views $(VIEWS) --modes func shift func_1g2 shift_1g2 --model-modes func func_1g2 --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
+views-check: $(VIEW_FILES)
+	@$(RELEASE_ENV) python3 checks/views_check.py --views $(VIEWS) $(VIEWS_MODES) --work $(BUILD)/views_check --report $(BUILD)/views_check.txt \
 	  --pnr "$(PNR)" --tech-lef $(TECH_LEF) > $(BUILD)/views_check.log 2>&1; status=$$?; \
 	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
 
-# the hand-off LEF's outline, pins and obstructions against release 1.3's, so that either layout fits the SoC
+# the hand-off LEF's outline, pins and obstructions against a reference: release 1.3's for release
+# 1.5, so that either layout fits the SoC, and the derivative's own, taken from its first signed-off
+# hand-off LEF, for pfe_compact
+ifeq ($(VARIANT),pfe)
 LEF_PINS_REF := checks/release_1_3_lef_pins.txt
+HANDOFF_LEF := $(VIEWS)/pfe.lef
+LEF_READY := $(VIEWS)/pfe_ss.lib
+else
+LEF_PINS_REF := checks/compact_1_6_lef_pins.txt
+HANDOFF_LEF := $(HANDOFF)/$(HANDOFF_NAME).lef
+LEF_READY := $(HANDOFF)/$(HANDOFF_NAME).gds
+endif
 
-lef-pins: $(VIEWS)/pfe_ss.lib
-	python3 checks/lef_pins.py --lef $(VIEWS)/pfe.lef --ref $(LEF_PINS_REF)
+lef-pins: $(LEF_READY)
+	python3 checks/lef_pins.py --lef $(HANDOFF_LEF) --ref $(LEF_PINS_REF)
 
-test-lef-pins: $(VIEWS)/pfe_ss.lib
-	python3 tests/test_lef_pins.py --lef $(VIEWS)/pfe.lef --ref $(LEF_PINS_REF) --work $(BUILD)/bad_inputs/lef_pins
+test-lef-pins: $(LEF_READY)
+	python3 tests/test_lef_pins.py --lef $(HANDOFF_LEF) --ref $(LEF_PINS_REF) --work $(BUILD)/bad_inputs/lef_pins
 
 back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xprop revision views-check lef-pins
+ifeq ($(VARIANT),pfe_compact)
+back-checks: handoff-check
+endif
 
 # every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell and
 # shapes in the keep-out or its band, a grid whose rows reach the band, a blockage that meets the
@@ -193,6 +269,7 @@ test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
 	mkdir -p $(BAD)/digest
 	sed '0,/- spare_01_aoi21 \([^ ]*\) + FIXED ( \([0-9]*\) /s//- spare_01_aoi21 \1 + FIXED ( 0 /' $(FINAL).def > $(BAD)/digest/6_final.def
 	cp $(FINAL).v $(BAD)/digest/6_final.v
+	cp $(NETLIST) $(BAD)/digest/1_synth.v
 	cd $(BAD)/digest && ! sha256sum --check --strict --quiet $(CURDIR)/$(RELEASE_DIGEST)
 	mkdir -p $(BAD)/no_cases
 	python3 -c 'import json, sys; design = json.load(open("design.json")); bench = design["bench"]; \

@@ -50,19 +50,19 @@ DOCTORS = {
     "pin across the die edge": move_pin_across_edge,
     "keep-out open on M3": drop_keepout_blockage,
     "scan chain cut": break_chain,
-    "die other than the frozen one": grow_die,
+    "die other than the frozen or target one": grow_die,
 }
 
 
 def run_check(args, placed):
     command = [sys.executable, str(Path(__file__).resolve().parent.parent / "checks" / "check_floorplan.py"),
-               "--settings", args.settings, "--start", args.start, "--placed", str(placed), "--lef", *args.lef]
+               "--settings", *args.settings, "--start", args.start, "--placed", str(placed), "--lef", *args.lef]
     return subprocess.run(command, capture_output=True, text=True).returncode
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--start", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
