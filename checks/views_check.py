@@ -2,6 +2,7 @@
 """Reads the hand-off views of pfe back and holds them to the final netlist, its routed timing and the monitor's open square."""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -249,10 +250,18 @@ def check_obstructions(args, failures, report, times):
     origin_x, origin_y = (int(value) for value in origin.split())
     if (origin_x, origin_y) != (0, 0):
         failures.append(f"pfe.lef gives the origin {origin_x} {origin_y}, not 0 0")
+    # the frozen outline of the settings, or a derivative's outline from its floorplan plan
+    if args.outline:
+        die = json.loads(Path(args.outline).read_text())["die"]
+        outline_wanted = {"die_width": die[2] - die[0], "die_height": die[3] - die[1]}
+        source = f"the plan {Path(args.outline).name}"
+    else:
+        outline_wanted = {name: setting(args.settings, name) for name in ("die_width", "die_height")}
+        source = "the settings"
     for name, value in (("die_width", width), ("die_height", height)):
-        wanted = round(setting(args.settings, name) * units)
+        wanted = round(outline_wanted[name] * units)
         if value != wanted:
-            failures.append(f"pfe.lef gives {value / units} um for {name}, the settings {wanted / units} um")
+            failures.append(f"pfe.lef gives {value / units} um for {name}, {source} {wanted / units} um")
     side = round(setting(args.settings, "keepout_size") * units)
     outline = (0, 0, width, height)
     square = (0, 0, side, side)
@@ -643,6 +652,7 @@ def main():
     parser.add_argument("--lef-reader", default="openroad -no_init -exit", help="OpenROAD command that runs a Tcl file")
     parser.add_argument("--settings", default=str(REPOSITORY / "flow" / "settings.tcl"),
                         help="flow settings holding the outline and keepout_size")
+    parser.add_argument("--outline", help="floorplan plan (JSON) whose die is the outline, for a derivative whose outline is computed")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--model-modes", nargs="+", default=MODEL_MODES,

@@ -12,12 +12,12 @@ VIEWS_MODES := --modes func shift func_1g2 shift_1g2 --model-modes func func_1g2
 VIEW_FILES := $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib $(VIEWS)/pfe_func.sdc
 else
 CLOCK_GRADE := 1g1
-VIEWS_MODES := --modes func shift --model-modes func
+VIEWS_MODES := --modes func shift --model-modes func --outline $(BUILD)/floorplan_plan.json
 VIEW_FILES := $(VIEWS)/pfe_ss.lib $(VIEWS)/pfe_ff.lib
 endif
 RELEASE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
-.PHONY: handoff handoff-check test-handoff-check views picture signoff signoff-release power-breakdown test-power-breakdown back-checks loop-report clock-report vt-share keepout scan-shift xprop \
+.PHONY: handoff handoff-check test-handoff-check grade-report views picture signoff signoff-release power-breakdown test-power-breakdown back-checks loop-report clock-report vt-share keepout scan-shift xprop \
   revision router-drc views-check lef-pins test-lef-pins test-back-checks
 
 define timed_in
@@ -215,15 +215,24 @@ test-lef-pins: $(LEF_READY)
 
 back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xprop revision views-check lef-pins
 ifeq ($(VARIANT),pfe_compact)
-back-checks: handoff-check
+back-checks: handoff-check grade-report
 endif
+
+# the derivative's flat timing at the 1.2 GHz grade, which is reported and not signed off: the flow's
+# timing of the routed netlist with its extracted wires, one corner a session
+grade-report: $(FINAL).ok flow/report_grade.tcl
+	@rm -f $(BUILD)/report_1g2.txt
+	@for corner in ss ff; do $(RELEASE_ENV) SDC_GRADE=1g2 CORNERS=$$corner STAGE_IN=$(FINAL).odb $(PNR) flow/report_grade.tcl \
+	  > $(BUILD)/report_1g2_$$corner.log 2>&1 || { tail -20 $(BUILD)/report_1g2_$$corner.log; exit 1; }; done
+	@grep '^report_grade:' $(BUILD)/report_1g2.txt
 
 # every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell and
 # shapes in the keep-out or its band, a grid whose rows reach the band, a blockage that meets the
 # grid, a low Vt limit, an open reset, a wrong revision, a missing revision tie, a database without
 # its parasitics, a clock gate bypassed, a loop pattern that matches nothing, a missing database,
 # doctored views (a LEF obstruction in the square, the outline left open, an undefined layer and
-# release 1.2.1's obstructions among them), a final layout with one spare moved, and the testbench
+# release 1.2.1's obstructions among them), a final layout with one spare moved, the derivative's
+# renamed views doctored (a cell or declaration still named pfe, a shape, pin or label moved), and the testbench
 # without its case folder, and power tables doctored line by line or read with the other grade's SRAM figures
 BAD := $(BUILD)/bad_inputs
 test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
@@ -280,6 +289,7 @@ test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
 	  grep -q '^SIGNOFF FAIL' $(BAD)/no_cases/signoff.log && grep 'fail run/test=csr.*no case files' $(BAD)/no_cases/signoff.log
 	$(MAKE) --no-print-directory test-power-breakdown
 	$(MAKE) --no-print-directory test-trial
+	$(MAKE) --no-print-directory VARIANT=pfe_compact test-handoff-check
 	@echo "test-back-checks: PASS every check failed on its bad input"
 
 include flow/trial.mk

@@ -11,6 +11,10 @@ set core_aspect_y 3
 # north bank row, since two bank rows leave too little height between them for it
 set bank_channel 6.0
 set weight_column after_north_row
+# Banks back to back have only their two halos between them: release 1.5's 3.24 um gap leaves a
+# 1.08 um row there that no M9 strap crosses, and the grid's repair of it put VDD and VSS M9 pieces
+# 9 nm apart end to end (trial 1 of run record R18).
+set macro_gap 2.16
 
 # grade: the derivative closes against 1.1 GHz only
 set flow_grade 1g1
