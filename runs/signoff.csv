@@ -29,3 +29,18 @@ pfe_1g2,setup_slack_ns,0.034546
 pfe_1g2,synth_cells,35466
 pfe_1g2,timed_endpoints,43510
 pfe_1g2,wire_length_um,275388
+pfe_compact,bench_cycles_per_point,48
+pfe_compact,bench_output_points,3346
+pfe_compact,cell_area_um2,6884.5
+pfe_compact,core_area_um2,19421.4
+pfe_compact,die_area_um2,20034.4
+pfe_compact,excepted_endpoints,1298
+pfe_compact,exceptions,16
+pfe_compact,hold_slack_ns,0.011684
+pfe_compact,max_delays_ns,0.9
+pfe_compact,period_ns,0.909
+pfe_compact,power_mw,35.3006
+pfe_compact,setup_slack_ns,0.045538
+pfe_compact,synth_cells,35466
+pfe_compact,timed_endpoints,43510
+pfe_compact,wire_length_um,260248
