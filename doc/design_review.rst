@@ -499,3 +499,66 @@ The plan's figures were recomputed from that table and held: 23.008 mW of cells 
      - minor
      - The capture flops at the macro go, and the group registers take the macro's outputs, with the weight address one cycle later. On the final layout the path from the macro's clock pin to the farthest group register keeps +470.4 ps at 833 ps (cell 240 ps, wire 61 ps) and +159.3 ps of hold.
      - weight bus rows of the loop report at both grades (R17)
+
+
+Release 1.6 plan
+================
+
+Release 1.6 adds the compact derivative ``pfe_compact``: release 1.5's synthesized netlist laid out in a smaller 4:3 outline and signed off at 1.1 GHz, with release 1.5 kept buildable and signed off with its digests.
+The plan was read against the requirements, the locked limits, release 1.5's settings, outline and floorplan scripts, Makefile, specification and run R17, and rows D1 to D5 and L1 to L4 give that reading's findings.
+Its outline arithmetic held: 13,591.1 um2 of synthesized cells and macros over 0.70 give 19,415.9 um2 of core, about 160.9 x 120.7 um, and two rows of banks leave about 37 um between them, less than the weight macro's 46.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The planned west-to-east order does not fit the core's width: a row of four banks in mirrored pairs with 10.8 um channels (88.5 um), the weight macro with its halos (35.4 um) and the lane array, requantization and output at 60% density (about 48 um over the full height) need 172 um against 160.9 um. With the halos and the keep-out the final cells fill about 65% of the rows, not 59%.
+     - serious
+     - The specification's section Compact derivative gives the width and area budget with halos, channels and the keep-out. The banks keep two rows, with 6.048 um pin channels and 2.16 um between back-to-back pairs; the weight macro stands east of the north row with its ``rd_out`` span at the die's middle height; the lane groups, requantization and output take the 43.2 um column east of it and the pockets beside it. The rows are 59.6% full at the start and about 64% at the end, and the placement density is 0.72, not 0.65. Release 1.5's arrangement is refused by the floorplan script (trial 0).
+     - the derivative's floorplan check and the trials' placed reports (R18)
+   * - D2
+     - The rule that fixes the outline could accept a layout that does not route or close: release 1.5 already has one global-route edge one track over adjusted capacity, and a slack within 5% of the period would let a floorplan at -45 ps fix the outline.
+     - serious
+     - A trial fixes the outline only with no global-route edge over physical capacity, no more adjusted overflow than release 1.5 after repair, placed setup at SS with OCV and uncertainty at 909 ps of 0 or more with both loops positive, and then a detailed route with 0 router violations and timing met at SS and FF. Trial 1 met all but the router's rule check of the final DEF (two M9 spacing faults of the grid in a 1.08 um row between back-to-back banks), and trial 2 met all, at 70%.
+     - the trials' table in run record R18
+   * - D3
+     - The locked 1.1 GHz limits carry release 1.5's die-area goal (27,626 to 27,627 um2), which fails the derivative, and dropping it leaves the derivative's main target outside the lock.
+     - serious
+     - The locked ``pfe_compact.limits.toml`` has no 53% goal and bounds ``die_area_um2`` at 21,600 um2; ``signoff/pfe_compact.toml`` fixes the outline at 20,034 to 20,035 um2 once trial 2 fixed it.
+     - the goals check of ``pfe_compact`` (R18)
+   * - D4
+     - The same logic power in about 60% of release 1.5's row area would raise the block's drop towards 2% on release 1.5's strap pitch and leave the SoC about 1% of the 3%.
+     - serious
+     - The locked limits hold the derivative to 1.5% per rail. Its grid is release 1.5's (M9 straps at 5.4 um, M8 at 10.8 um), and the sign-off's drop of the derivative is within it (run record R18); the integration notes give the SoC's share.
+     - the ir check of ``pfe_compact`` (R18)
+   * - D5
+     - The renamed hand-off views would not be the signed-off ones: sign-off judges files whose top is ``pfe``, and the views check compares only ports and timing, so a GDS that still holds a cell named ``pfe``, or a LEF and GDS that disagree on the name or a pin, would reach the SoC library unnoticed.
+     - serious
+     - ``flow/handoff.py`` writes the renamed views from the signed-off ones, and ``checks/handoff_check.py`` shows that the set equals the signed-off one but for the name: the text views byte for byte with the name mapped back and declaring only the new name, an XOR of the renamed GDS against the final GDS that is empty on every layer with equal labels and no cell named ``pfe``, and the GDS pins and labels against the renamed LEF. Eleven doctored copies fail, each for its reason.
+     - ``make handoff-check`` in the derivative's back-checks and ``make test-handoff-check`` in ``make test-back-checks`` (R18)
+   * - L1
+     - ``SDC_FILE`` feeds both the synthesis stamp and the layout stages, so a layout closed at 909 ps would synthesize again and give new cell names.
+     - minor
+     - The derivative copies release 1.5's synthesized netlist, held to its digest in both digest files, and sets its layout constraints in ``flow/compact.mk``; it never synthesizes.
+     - ``make VARIANT=pfe_compact final`` and the release digest check (R18)
+   * - L2
+     - ``flow/floorplan.py`` reads the frozen outline and computes none.
+     - minor
+     - It computes a derivative's outline from the netlist, the target utilization and the aspect ratio, snapped to the site and row grid, and release 1.5's floorplan output stays byte-identical (its digests hold).
+     - the floorplan check of both variants (R18)
+   * - L3
+     - ``make ci`` would add only the derivative's flow and digest.
+     - minor
+     - It adds the derivative's floorplan and scan check with its bad inputs, its placed equivalence and its early sign-off as well; the measured time is in run record R18.
+     - ``make ci`` (R18)
+   * - L4
+     - Both macros read ID 0x5046_0013, so a function change made to one macro alone would make the revision ambiguous.
+     - minor
+     - Revision numbers count function changes and are shared; a change made to one macro only takes a number that the other never uses, and the interface's revision table says which macro carries it.
+     - *Dapitan-PFE Interface*, section Block identity

@@ -35,6 +35,42 @@ The resets' maximum delay, 0.9 ns at the 1.1 GHz grade and 833 ps at the 1.2 GHz
 The slack of ``rst_n`` at SS is 539 ps flat and 703 ps in the model at 0.9 ns, and 472 ps flat and 636 ps in the model at 833 ps (views check of run R17).
 
 
+The compact derivative
+======================
+
+Release 1.6 adds a second hard macro, ``pfe_compact``, for an SoC that runs the compute clock at 1.1 GHz and has less room: release 1.5's function, ports, register map and ID (0x5046_0013), laid out from release 1.5's synthesized netlist in a smaller outline (*Dapitan-PFE Specification*, section Compact derivative).
+It is signed off at 1.1 GHz only, by ``signoff/pfe_compact.toml``; the 1.2 GHz grade is not offered for it.
+``make VARIANT=pfe_compact views handoff`` writes its views into ``build/pfe_compact/handoff``, named for the macro so that an SoC library can hold it beside ``pfe``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``pfe_compact.gds``
+     - layout with the cells and SRAM macros merged, top cell ``pfe_compact``
+   * - ``pfe_compact.lef``
+     - abstract, 163.08 x 122.85 um, signal pins on M4 (west and east edges) and M5 (north edge), supply straps on M9, open in the southwest square below M8, as in ``pfe.lef``
+   * - ``pfe_compact_ss.lib``, ``pfe_compact_ff.lib``
+     - timing models at SS and FF (libraries ``pfe_compact_ss`` and ``pfe_compact_ff``, cell ``pfe_compact``), each written in a session of its own
+   * - ``pfe_compact.v``
+     - final netlist, module ``pfe_compact``, scan chains stitched
+   * - ``pfe_compact.spef``
+     - parasitics of the routed layout, design ``pfe_compact``
+   * - ``pfe_compact_func.sdc``, ``pfe_compact_shift.sdc``
+     - constraints of the functional and scan shift modes at 1.1 GHz (``clk`` at 909 ps)
+
+The flow and the sign-off work on module ``pfe`` (``build/pfe_compact/views``), and the name changes only when the hand-off views are written.
+``checks/handoff_check.py`` then shows that the renamed set is the signed-off one but for the name: each text view equals its signed-off view byte for byte with ``pfe_compact`` mapped back to ``pfe`` and declares only the new name, an XOR of ``pfe_compact.gds`` against the signed-off GDS is empty on every layer with the same labels and no cell named ``pfe`` is left, and every pin of ``pfe_compact.lef`` has its pin shape and label in the GDS, with no other.
+The views check (`Checks of the views`_) ran on the signed-off set (ports, LEF read-back, SDC on the netlist, models against the flat timing), and ``checks/lef_pins.py`` holds ``pfe_compact.lef`` to the derivative's own reference, ``checks/compact_1_6_lef_pins.txt``.
+
+The frame follows release 1.5's: the point input on the west edge, the feature output on the east edge, AHB-Lite, the clocks, resets and scan on the north edge, placed by the same script, spread to the shorter edges, so the pin order along each edge is release 1.5's and the positions are the derivative's own (`Pin map`_ gives release 1.5's).
+The 18 x 18 um keep-out at the southwest corner, its clearance band and the LEF's opening are release 1.5's (`Placement in the SoC`_).
+Its supply pins are its M9 straps, on release 1.5's pitch.
+The derivative's limits hold the block to 1.5% static drop per rail, so that the SoC keeps at least 1.5% of the 3% for its own grid and bumps; the block's own drop, fed over all its straps at 35.4 mW on the workload at TT, is 1.24% on VDD and on VSS (run record R18), which leaves the SoC up to 1.75%.
+
+
 Grades
 ======
 

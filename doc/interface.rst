@@ -440,6 +440,10 @@ Release 1.5 keeps that function cycle for cycle at the ports and recovers power 
 Its ID stays 0x5046_0013 for the same reason, and its digests are in ``flow/release_1_5.sha256``.
 A metal-only change of release 1.5 would read 0x14.
 
+Release 1.6 adds a second macro, ``pfe_compact``, laid out from release 1.5's synthesized netlist in a smaller outline and signed off at 1.1 GHz; release 1.5's ``pfe`` stays as it is.
+Both macros have the same function, ports and register map and read 0x5046_0013.
+Revision numbers count changes of function and are shared by the two macros: a change of function made to one macro only takes a number that the other never uses, and the table below says which macro carries it.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 16 12 58
@@ -463,7 +467,7 @@ A metal-only change of release 1.5 would read 0x14.
    * - [3:0]
      - minor revision
      - 3
-     - release 1.3, built on all layers, and releases 1.4 and 1.5, its function laid out again
+     - release 1.3, built on all layers, and releases 1.4, 1.5 and 1.6 (both macros), its function laid out again
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +494,9 @@ A metal-only change of release 1.5 would read 0x14.
    * - 1.5
      - 0x5046_0013
      - same function and ports as 1.3, cycle for cycle; power recovered by clock gates on idle registers and one weight register stage fewer, on a new layout in release 1.4's frame; told apart by its digests, not by ID
+   * - 1.6
+     - 0x5046_0013
+     - a second macro, ``pfe_compact``, with release 1.5's function, ports and synthesized netlist in a 163.08 x 122.85 um outline, signed off at 1.1 GHz only; ``pfe`` is release 1.5's; the two are told apart by their names and digests (``flow/release_1_5.sha256``, ``flow/compact_1_6.sha256``), not by ID
 
 Weight memory window
 --------------------

@@ -894,3 +894,50 @@ The table gives both releases at 1.1 GHz (runs R16 and R17; at 1.2 GHz every par
 By unit the saving falls in gather (-0.55 mW), the weight macro's wrapper (-0.53 mW, the capture flops), the clock tree (-0.58 mW, with 1,074 fewer flops on the free clock and 63 fewer tree buffers), binning (-0.31 mW), requantization (-0.16 mW, flops -0.25 mW and its 36 new clock gates +0.15 mW) and the lane array (-0.13 mW).
 Logic leakage is about 0.1 mW of the 1.26 mW leakage, most of which is the SRAM models', so a choice of Vt buys little.
 The configurations bound power_mw at 36.6 mW (1.1 GHz) and 39.8 mW (1.2 GHz), the logic share 8% below release 1.4's.
+
+
+Compact derivative
+==================
+
+Release 1.6 adds a second hard macro, ``pfe_compact``, for an SoC that runs the compute clock at 1.1 GHz and has less room (*Dapitan-PFE Design Review*, section Release 1.6 plan).
+It has release 1.5's function, ports, register map and ID (0x5046_0013), and it is laid out from release 1.5's synthesized netlist, whose digest both digest files record, so no RTL, model or testbench changes and the synthesis stamp, which the 1.2 GHz constraints feed, stays as it is.
+The derivative closes against 1.1 GHz (909 ps) in both modes with release 1.5's flow margins; the 1.2 GHz grade is not offered for it.
+The flow and sign-off work on module ``pfe`` in ``build/pfe_compact``, and the hand-off views name the macro ``pfe_compact`` (section Hand-off views of the derivative).
+``flow/settings_compact.tcl`` holds only what differs from release 1.5's settings, and ``make VARIANT=pfe_compact`` builds it; release 1.5's build, both grades, keeps its digests and its floorplan output byte for byte.
+
+Outline of the derivative
+-------------------------
+
+The core is a 4:3 rectangle at 70% starting utilization of release 1.5's synthesized netlist with scan flops, plus the macros: (6,417.1 + 7,174.0) / 0.70 = 19,415.9 um2.
+``flow/floorplan.py`` computes it from the netlist and the settings and snaps it to the site width (0.054 um) and the row height (0.27 um): a core of 160.920 x 120.690 um (19,421.4 um2, utilization 69.98%) and, with the 1.08 um margin, a die of 163.080 x 122.850 um (20,034.4 um2), 27.5% below release 1.5's 27,626 um2.
+The locked limits bound the die at 21,600 um2 (65%), and the derivative's configuration holds the fixed outline as a goal with a minimum and a maximum.
+
+Width and area budget
+---------------------
+
+Release 1.5's arrangement does not fit: two rows of banks leave 120.69 - 2 x 42.0 - 2 x 1.08 = 34.5 um between them, less than the weight macro's 46.8 um, and the floorplan script refuses it (trial 0 of run record R18).
+The derivative keeps the two rows of four banks and moves the weight macro out of the band:
+
+- Along the south edge, the keep-out and its halo take the core to x = 19.116 um, and the south row of four banks, in two mirrored pairs, runs to x = 100.312 um: 4 x 16.72 um of banks, two pin channels of 6.048 um (the specification's 6 um minimum, snapped to the site) and 2.16 um between the pairs, which is their two halos, so that no row is left between banks back to back.
+- The north row starts at the core's west edge and runs to x = 82.276 um. The weight macro stands 2.18 um east of it, from x = 84.456 to 117.706 um and y = 56.16 to 102.96 um, mirrored (MY) so that its pins face east, with its ``rd_out`` span at y = 56.2 to 68.5 um, about the die's middle height (61.4 um).
+- East of the weight macro and its halo, a column from x = 118.786 to 162.0 um, 43.2 um wide over the full 120.69 um height (5,214 um2), with the pocket south of the macro (about 880 um2) and the one north of it (about 590 um2), holds the lane groups, requantization and the output buffer: 4,167 um2 of final cells in release 1.5, about 62% of those 6,684 um2.
+- The band between the bank rows, 32.5 um high and 82 um long with the bank channels, holds point input, binning, window, gather and the weight sequencer: 1,851 um2 of final cells in release 1.5 in about 3,000 um2.
+
+Of the 19,421.4 um2 of core, the macros take 7,174.0 um2, their halos and the keep-out with its clearance about 1,486 um2, and 10,761.7 um2 of rows are left.
+The synthesized cells with scan flops fill 59.6% of the rows at the start, and the final cells about 64%.
+The placement density is therefore 0.72, above both, where release 1.5's 0.65 would have held the placer below the final fill.
+The macros and pins are fixed and the cells are placed without regions or fences.
+The placer puts the four lane groups south of the ``rd_out`` span and the weight macro, between y = 4 and 55 um (medians of group 0 to 3 at x, y = 111, 23; 81, 49; 146, 31; 135, 11 um), requantization north-east of them (low channels 121, 69; high channels 138, 96 um), the output buffer along the east edge (155, 73 um), and gather (42, 60 um), window (10, 43 um) and binning (19, 65 um) in the band next to the point input (run record R18, placed trial 2).
+The weight bus therefore runs farther than in release 1.5, from the macro's pins south and east to the groups; its budget is its slack at SS, more than 500 ps in the routed layout.
+
+Pins of the derivative
+----------------------
+
+The pins follow release 1.5's plan, spread by the same script to the new edges: the point input on the west edge beside the band, the feature output on the east edge level with the ``rd_out`` span, AHB-Lite above the weight macro with ``hclk`` and ``hresetn`` beside it, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` at the middle of the north edge, and one pin pair for each scan chain above the strip of the die that the chain covers.
+The 18 x 18 um keep-out with its clearance band stays at the southwest corner, open in the LEF as in release 1.5.
+
+Grid of the derivative
+----------------------
+
+The grid is release 1.5's: M1 and M2 rails, M8 straps at 10.8 um and M9 straps at 5.4 um, vias stacked through the signal layers, macro grids on M5 over the SRAM pins.
+The derivative's limits hold the block to 1.5% static drop per rail, leaving the SoC about what release 1.5 leaves it at 1.2 GHz (*Dapitan-PFE Integration Notes*, section Power of the derivative); the sign-off's drop of the derivative is in run record R18.

@@ -325,8 +325,8 @@ Each one was seen to fail on a bad input.
      - What it holds
      - Bad input that it failed on
    * - ``checks/check_floorplan.py``
-     - starting utilization, keep-out, pin edges, macro orientation and channels, the 16 scan chains and their domains, routing layers
-     - six doctored DEF files (``tests/test_check_floorplan.py``)
+     - the outline (release 1.5's frozen one, or for ``pfe_compact`` a core at its target utilization within one site column or row and at 4:3 within half a row), starting utilization, keep-out, pin edges, macro orientation and channels, the 16 scan chains and their domains, routing layers
+     - eight doctored DEF files, run on both variants (``tests/test_check_floorplan.py``)
    * - ``checks/scan_shift.py``
      - a pattern shifted through every chain of the final netlist comes out after the chain length
      - a netlist with one chain cut, and one with a scan enable pin tied to another input
@@ -334,7 +334,7 @@ Each one was seen to fail on a bad input.
      - no control output is unknown after both resets in a four-state netlist simulation, run at each grade's compute clock (``--period-ps 909`` and ``--period-ps 833``, both in ``make signoff``'s back-checks)
      - a netlist with ``rst_n`` left open
    * - ``checks/loop_report.tcl``
-     - setup at SS and hold at FF into the two one-cycle loops and the weight bus (from the weight macro's clock pin to the lane groups since release 1.5), from each start class (the loop register, its clear or control, its data), with cell and wire delay apart, at each grade (``SDC_GRADE`` 1g1 and 1g2, ``build/pfe/loop_report_1g1.txt`` and ``loop_report_1g2.txt``)
+     - setup at SS and hold at FF into the two one-cycle loops and the weight bus (from the weight macro's clock pin to the lane groups since release 1.5), from each start class (the loop register, its clear or control, its data), with cell and wire delay apart, at each grade (``SDC_GRADE`` 1g1 and 1g2, ``build/pfe/loop_report_1g1.txt`` and ``loop_report_1g2.txt``; 1g1 alone for ``pfe_compact``)
      - a missing database, and a start pattern that matches no register
    * - ``checks/clock_report.tcl``
      - skew and insertion delay of each clock, for gated and free branches apart (at the flow's grade, since the tree is one for both), and the flops behind a clock gate by unit, with every free flop named in ``checks/free_clock_registers.txt``
@@ -354,8 +354,8 @@ Each one was seen to fail on a bad input.
    * - ``checks/revision_eco.py``
      - ID read from the final netlist gives 0x50460013 as built and 0x504600EC with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the trial's netlist gives 0x50460014
      - a claim of revision 0x12 for the final netlist, a netlist with one revision tie removed, and a claim of 0x13 for the trial's netlist
-   * - release digest (``flow/back.mk``)
-     - the rebuilt final DEF and netlist of release 1.5 match ``flow/release_1_5.sha256``
+   * - release digests (``flow/back.mk``, ``flow/compact.mk``)
+     - the rebuilt synthesized netlist, final DEF and netlist of release 1.5 match ``flow/release_1_5.sha256``, and the derivative's input netlist and final DEF and netlist match ``flow/compact_1_6.sha256``
      - a final DEF with one spare moved
    * - patch step (``flow/eco_patch.py``)
      - each source patch of a metal change applies exactly (no fuzz, offset or reject) to a fresh copy of the release's sources
@@ -378,6 +378,9 @@ Each one was seen to fail on a bad input.
    * - ``checks/lef_pins.py``
      - the hand-off LEF's SIZE, pin shapes and obstructions equal release 1.3's, kept in ``checks/release_1_3_lef_pins.txt``, so either release fits the SoC's floorplan; a copy with other whitespace and number formats and the shapes in another order passes
      - a pin moved, a pin missing, an extra pin, the SIZE one row taller, an obstruction lowered by 0.5 um, a LEF without its MACRO, SIZE or OBS, a line it cannot parse in a pin and in the obstructions, a LEF cut short, and a missing LEF or reference (``tests/test_lef_pins.py``, in ``make ci``)
+   * - ``checks/handoff_check.py``
+     - ``pfe_compact``'s renamed hand-off views equal the signed-off views of module ``pfe`` but for the name: each text view (netlist, LEF, both Liberty files, SPEF, both SDC files) byte for byte with the new name mapped back, declaring the new name and not ``pfe``; the GDS with no cell named ``pfe``, one top named ``pfe_compact``, the same other cells, an empty XOR of the tops on every layer and the same labels cell by cell; every LEF pin shape with its GDS pin shape and label, and no GDS pin or label that the LEF lacks
+     - eleven doctored copies: the LEF's MACRO left as ``pfe``, a LEF pin moved, the Liberty cell left as ``pfe``, a netlist instance changed, a SPEF capacitance changed, an SDC line dropped, the GDS top still named ``pfe``, an extra GDS cell named ``pfe``, a GDS shape added, a GDS label moved off its pin, a view missing (``tests/test_handoff_check.py``, in ``make test-back-checks``)
    * - ``checks/power_breakdown.py``
      - the sign-off's per-instance power of each grade by unit and class, with that grade's SRAM figures added, summing to power_mw within 1% (``make power-breakdown``, in ``make signoff``)
      - a line short of a column, a word for a number, a total that is not the sum of its parts, a changed header, the requantizer's lines removed, no instance, the weight macro removed, no table, no power_mw, and the 1.1 GHz run read with the 1.2 GHz figures (``tests/test_power_breakdown.py``, in ``make test-back-checks``)
