@@ -39,8 +39,12 @@ $(VIEWS)/pfe_func.sdc: $(VIEWS)/pfe_ff.lib $(GRADE_1G1_SDC)
 	$(call timed_in,$(BUILD),7_views_sdc_1g1,$(RELEASE_ENV) CORNERS=ss SDC_GRADE=1g1 VIEWS_SDC_ONLY=1 STAGE_IN=$(FINAL).odb \
 	  $(PNR) flow/views.tcl > $(BUILD)/7_views_sdc_1g1.log 2>&1)
 
-# At the derivative's grade, 1.1 GHz, the slow corner's session writes the constraints.
+# At the derivative's grade, 1.1 GHz, the slow corner's session writes the constraints. From release
+# 1.5's build, views are written for both macros, the derivative's renamed hand-off set included.
 views: $(VIEW_FILES)
+ifeq ($(VARIANT),pfe)
+	@$(MAKE) --no-print-directory VARIANT=pfe_compact views handoff
+endif
 
 # the derivative's hand-off views: the signed-off views of module pfe with the macro renamed, held
 # to them but for the name (checks/handoff_check.py)
