@@ -170,3 +170,12 @@ in the file named in its first column.
      - 1 track on 1 edge over the adjusted capacity, none over the physical
      - 0 markers
      - 6,982 um2 cells
+   * - ``r18_release`` (trials 0 to 2 in it)
+     - 0897329
+     - release 1.6: ``pfe_compact`` at 1.1 GHz in 163.08 x 122.85 um (70%, -27.5% of die, 35.30 mW), ``pfe`` as release 1.5
+     - +45.5 ps (``pfe_compact``); ``pfe`` as R17
+     - 0
+     - +11.7 ps
+     - first routes 4 edges 1 track over the adjusted capacity, none after repair, none over the physical
+     - 0 markers
+     - 6,885 um2 cells, 20,034 um2 die
