@@ -352,7 +352,9 @@ Stage times of the clean run (``build/pfe/times.txt`` and ``build/pfe_compact/ti
    trials: a floorplan to placement about 20 s, to the final database about 110 s (four threads)
    DRC draws of the derivative: 588 to 682 s each at three threads
    --release side by side: pfe 2,023 s, pfe_1g2 2,063 s, pfe_compact 1,810 s
-@CI@
+   CI: .ci/run on a clean clone of dbe5756 (empty HOME, idle machine) passed in 970 s (release 1.5's:
+   711 s); make ci now includes the derivative's flow to its final database with its digest,
+   floorplan and scan check with eight bad inputs, placed equivalence and early sign-off
 
 What went unchecked
 -------------------
