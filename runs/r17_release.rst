@@ -434,7 +434,7 @@ The trial change
    bench_runs: PASS 12 runs of pfe_tb.sv at 0.909 ns
    revision_eco: PASS ID reads built 50460014, moved 504600eb with every revision bit moved to its other tie
    eco_paths: PASS worst setup 2144.4 ps through u_ahb_regs._0031_ at ss, worst hold 22.9 ps through u_ahb_regs._0031_ at ff
-   eqcheck exit 0: equivalent
+   trial equivalence: exit 0, equivalent (the tool's own line is in the build log)
    test-trial: PASS every trial check failed on its bad input
 
 The edit list names the read inverter by its new synthesized name, ``u_ahb_regs._0610_``; with
