@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="3600")
+    parser.add_argument("--macros", default="fakeram_256x64 fakeram7_64x256", help="SRAM cells, blank-separated")
     args = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs in its own folder
@@ -48,7 +49,7 @@ def main():
         shutil.rmtree(work)
     inputs.mkdir(parents=True)
     platform = os.path.realpath(args.platform)
-    macro_libs = [f"{platform}/lib/NLDM/fakeram_256x64.lib", f"{platform}/lib/NLDM/fakeram7_64x256.lib"]
+    macro_libs = [f"{platform}/lib/NLDM/{macro}.lib" for macro in args.macros.split()]
     cell_libs = libraries(platform)
 
     # reference without the scan outputs, which the RTL ties low

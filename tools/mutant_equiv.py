@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "checks" / "proofs"))
 import mutate  # noqa: E402
 
+SRAM_MACROS = os.environ.get("SRAM_MACROS", "fakeram_256x64 fakeram7_64x256")
 RESULTS = {0: "proved equivalent", 1: "differ", 2: "no answer"}
 
 
@@ -27,14 +28,15 @@ def libraries(platform):
             found.append(folder / f"asap7sc7p5t_{group}_{vt}_SS_nldm_211120.lib.gz")
         found.append(folder / f"asap7sc7p5t_INVBUF_{vt}_SS_nldm_220122.lib.gz")
     found.append(folder / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz")
-    found += [folder / "fakeram_256x64.lib", folder / "fakeram7_64x256.lib"]
+    found += [folder / f"{macro}.lib" for macro in SRAM_MACROS.split()]
     return [str(path) for path in found]
 
 
 def synthesize(folder, files, args):
     netlist = folder / "synth.v"
     env = dict(os.environ, SYNTH_DIR=str(folder / "synth"), PLATFORM_DIR=args.platform, THREADS=str(args.threads),
-               RTL_FILES=" ".join(files), SDC_FILE=args.sdc, SYNTH_EFFORT=args.effort, SYNTH_NETLIST=str(netlist))
+               RTL_FILES=" ".join(files), SDC_FILE=args.sdc, SYNTH_EFFORT=args.effort, SYNTH_NETLIST=str(netlist),
+               SRAM_MACROS=SRAM_MACROS)
     with open(folder / "synth.log", "w") as log:
         result = subprocess.run(["gatesyn", "tools/synth.tcl"], cwd=ROOT, env=env, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:

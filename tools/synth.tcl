@@ -18,7 +18,9 @@ foreach vt {LVT SLVT} {
 lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 # macros last, since the first library sets the units
-lappend libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib
+foreach macro $::env(SRAM_MACROS) {
+  lappend libs $lib_dir/$macro.lib
+}
 read_liberty $libs
 
 set_thread_count $::env(THREADS)
@@ -42,7 +44,12 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L
 # units stay apart in the cell names only
 set_keep_hierarchy -all -across
 
-read_rtl -top pfe {*}$::env(RTL_FILES)
+# the whole macro, or one unit for the unit tests' gate-level runs
+set top pfe
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+}
+read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
