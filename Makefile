@@ -1,19 +1,24 @@
 include tools/tools.mk
 
-# VARIANT names the macro that a build makes: pfe (release 1.5, both grades) or pfe_compact, the
+# VARIANT names the macro that a build makes: pfe (release 1.5, both grades), pfe_compact, the
 # compact derivative at 1.1 GHz, laid out from release 1.5's synthesized netlist with the settings
-# and outline of its own (flow/compact.mk)
+# and outline of its own (flow/compact.mk), or pfe_m128, the derivative with 128-word image memories,
+# synthesized from its own sources and laid out in pfe's outline and pin plan (flow/m128.mk)
 VARIANT ?= pfe
 ifeq ($(VARIANT),pfe_compact)
 include flow/compact.mk
+else ifeq ($(VARIANT),pfe_m128)
+include flow/m128.mk
 else ifneq ($(VARIANT),pfe)
-$(error no variant $(VARIANT): pfe or pfe_compact)
+$(error no variant $(VARIANT): pfe, pfe_compact or pfe_m128)
 endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/pfe
-RTL ?= $(sort $(wildcard rtl/*.sv))
+DESIGN_FILE ?= design.json
+RTL ?= $(sort $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE)))
+SRAM_MACROS ?= fakeram_256x64 fakeram7_64x256
 SDC_FILE ?= constraints/pfe_func_1g2.sdc
 SIGNOFF_CONFIG ?= signoff/pfe.toml
 SIGNOFF_CONFIG_1G2 ?= signoff/pfe_1g2.toml
@@ -24,23 +29,24 @@ SYNTH_STAGES ?= $(BUILD)/synth/stages
 PLACED := $(BUILD)/3_3_place
 FLOW_SETTINGS ?=
 STAGE_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FILE)
-MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+MACRO_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KEEPOUT_BAND := $(BUILD)/keepout_band
 
 .PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
-  ci-release ci-compact clean FORCE
+  ci-release ci-compact ci-m128 ci-release-1-5 synth-digest test-bank-split clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
 
 # A stage runs again when the content of its inputs changes, not their dates: each stage has a
 # stamp holding the checksums of its inputs, rewritten only when they differ.
+# The scratch copy is named by the shell's process, since builds side by side may stamp one stage.
 define content
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$; \
+	  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 define timed
@@ -48,26 +54,27 @@ define timed
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 endef
 
-# synthesis, of release 1.5 only: a derivative takes release 1.5's netlist (flow/compact.mk)
-ifeq ($(VARIANT),pfe)
+# synthesis, of release 1.5 and of pfe_m128: the compact derivative takes release 1.5's netlist
+# (flow/compact.mk)
+ifneq ($(VARIANT),pfe_compact)
 $(BUILD)/1_synth.sha: $(RTL) tools/synth.tcl $(SDC_FILE) FORCE
-	$(call content,$@,$(RTL) tools/synth.tcl $(SDC_FILE),$(SYNTH) $(SYNTH_EFFORT))
+	$(call content,$@,$(RTL) tools/synth.tcl $(SDC_FILE),$(SYNTH) $(SYNTH_EFFORT) $(SRAM_MACROS))
 
 $(NETLIST): $(BUILD)/1_synth.sha
-	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
-	$(call timed,1_synth,env SYNTH_DIR=$(BUILD)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	@test -n "$(RTL)" || { echo "no RTL in $(DESIGN_FILE)"; exit 1; }
+	$(call timed,1_synth,env SYNTH_DIR=$(BUILD)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SRAM_MACROS="$(SRAM_MACROS)" \
 	  RTL_FILES="$(RTL)" SYNTH_NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) > $(BUILD)/1_synth.log 2>&1)
 	python3 flow/unit_cells.py $@ > $(BUILD)/1_synth_units.txt
 
 endif
 
 # outline, macro and pin plan from the synthesized area
-$(BUILD)/2_0_plan.sha: $(NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SETTINGS) FORCE
-	$(call content,$@,$(NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SETTINGS),$(CELL_LEFS) $(MACRO_LEFS))
+$(BUILD)/2_0_plan.sha: $(NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SETTINGS) $(PIN_PLAN) FORCE
+	$(call content,$@,$(NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SETTINGS) $(PIN_PLAN),$(CELL_LEFS) $(MACRO_LEFS))
 
 $(BUILD)/floorplan_plan.tcl: $(BUILD)/2_0_plan.sha
 	python3 flow/floorplan.py --settings flow/settings.tcl $(FLOW_SETTINGS) --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --tcl $@ --json $(BUILD)/floorplan_plan.json
+	  --tcl $@ --json $(BUILD)/floorplan_plan.json $(if $(PIN_PLAN),--pins-from $(PIN_PLAN))
 
 # clearance band along the keep-out's inner edges, read from the technology LEF by OpenROAD
 $(KEEPOUT_BAND).sha: flow/keepout_band.tcl $(TECH_LEF) FORCE
@@ -112,7 +119,7 @@ test-check-floorplan: $(PLACED).odb
 
 # the placed netlist, with scan_en held at 0, against the RTL
 equiv: $(PLACED).odb
-	$(call timed,equiv,$(EQUIV) --rtl "$(RTL)" --netlist $(PLACED).v --stages $(SYNTH_STAGES) \
+	$(call timed,equiv,$(EQUIV) --rtl "$(RTL)" --netlist $(PLACED).v --stages $(SYNTH_STAGES) --macros "$(SRAM_MACROS)" \
 	  --platform $(PLATFORM_DIR) --work $(BUILD)/equiv --threads $(THREADS) > $(BUILD)/equiv.log 2>&1)
 
 # constraints and taps of the placed design, judged by sign-off at both grades
@@ -130,19 +137,47 @@ model-test:
 
 # sign-off of the RTL and its testbench
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_rtl
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_rtl
+
+# pfe_m128's split banks: a directed test of the bank array in RTL and on its own synthesized
+# netlist, and two mutants of the read select that it must catch
+BANK_SPLIT := build/bank_split
+BANK_SPLIT_RTL := rtl/pfe_clock_gate.sv rtl_m128/pfe_bank.sv rtl/pfe_bank_array.sv
+
+$(BANK_SPLIT)/pfe_bank_array.v: $(BANK_SPLIT_RTL) tools/synth.tcl constraints/pfe_m128_func.sdc
+	@mkdir -p $(BANK_SPLIT)
+	env SYNTH_DIR=$(BANK_SPLIT)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SRAM_MACROS="fakeram7_128x64 fakeram7_64x256" \
+	  SYNTH_TOP=pfe_bank_array RTL_FILES="$(BANK_SPLIT_RTL)" SYNTH_NETLIST=$@ SDC_FILE=constraints/pfe_m128_func.sdc \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) > $(BANK_SPLIT)/synth.log 2>&1 || { tail -20 $(BANK_SPLIT)/synth.log; exit 1; }
+
+test-bank-split: $(BANK_SPLIT)/pfe_bank_array.v
+	python3 tests/test_bank_split.py --design design_m128.json --netlist $< --models $(CELL_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --work $(BANK_SPLIT)/run
 
 # continuous integration
-# The release is built from rtl/ through its placement, with its floorplan, scan, equivalence and
-# early sign-off checks, and on to its final database, held to the release's digest. The views are
-# read back, the keep-out, the router's rule check and the ID register are checked, and the
-# metal-change tooling runs a trial change on the final database, with its bad inputs. The
-# derivative is laid out from the same netlist through its placement, with its floorplan, scan,
-# equivalence and early sign-off checks, and on to its final database, held to its digest.
-ci: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release ci-compact
+# Release 1.5's synthesized netlist is held to its digest before anything is built on it. Then the
+# three macros run side by side, three jobs at a time. Release 1.5 is built through its placement,
+# with its floorplan, scan, equivalence and early sign-off checks, and on to its final database, held
+# to the release's digest. Its views are read back, the keep-out, the router's rule check and the ID
+# register are checked, and the metal-change tooling runs a trial change on the final database, with
+# its bad inputs. The compact derivative is laid out from the same netlist through its placement,
+# with the same checks, and on to its final database, held to its digest. pfe_m128 gets the RTL
+# sign-off of its own sources, the split banks' directed test, its own synthesis and the same
+# layout checks, and its final database is held to its digest.
+ci: synth-digest
+	$(MAKE) --no-print-directory -j 3 ci-release-1-5 ci-compact ci-m128
 
-ci-compact: ci-flow
+synth-digest: $(NETLIST)
+	grep ' 1_synth.v$$' $(RELEASE_DIGEST) | (cd $(BUILD) && sha256sum --check --strict)
+	$(MAKE) --no-print-directory $(BUILD)/floorplan_plan.tcl
+
+ci-release-1-5: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
+
+ci-compact: synth-digest
 	$(MAKE) --no-print-directory VARIANT=pfe_compact ci-flow test-check-floorplan equiv early final
+
+ci-m128: synth-digest
+	$(MAKE) --no-print-directory VARIANT=pfe_m128 signoff-rtl test-bank-split ci-flow test-check-floorplan equiv early final
 
 ci-release: final
 	$(MAKE) --no-print-directory keepout router-drc revision views-check lef-pins test-lef-pins trial test-trial

@@ -9,7 +9,7 @@ RELEASE_DIGEST ?= flow/release_1_5.sha256
 REPAIR_BUILD ?= build/pfe_eco
 
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
+MACRO_MODELS := $(foreach macro,$(SRAM_MACROS),sim/$(macro).v)
 BACK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 .PHONY: cts route final repair-eco release-digest

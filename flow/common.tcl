@@ -12,8 +12,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+foreach macro $sram_macros {
+  read_lef $platform/lef/$macro.lef
+}
 
 # slow corner
 set lib_dir $platform/lib/NLDM
@@ -25,8 +26,9 @@ foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
 }
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+foreach macro $sram_macros {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # The RVT buffer drives the ports in the constraints only, and the platform bars the smallest drives.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}

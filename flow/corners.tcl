@@ -15,8 +15,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+foreach macro $sram_macros {
+  read_lef $platform/lef/$macro.lef
+}
 
 # slow and fast corners
 # The SRAM views are typical only, so both corners read the same file and the constraints derate it.
@@ -33,7 +34,9 @@ foreach corner $corners {
     lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   }
   lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-  lappend libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib
+  foreach macro $sram_macros {
+    lappend libs $lib_dir/$macro.lib
+  }
   foreach lib $libs {
     read_liberty -corner $corner $lib
   }
@@ -52,9 +55,9 @@ if {$sdc_grade ni {1g1 1g2}} {
 
 proc mode_sdc {mode} {
   if {$::sdc_grade eq "1g1"} {
-    return $::constraints/pfe_$mode.sdc
+    return $::constraints/${::sdc_prefix}_$mode.sdc
   }
-  return $::constraints/pfe_${mode}_$::sdc_grade.sdc
+  return $::constraints/${::sdc_prefix}_${mode}_$::sdc_grade.sdc
 }
 
 # The first mode takes the corners' scenes, and every other mode gets a scene at each corner.

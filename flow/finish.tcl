@@ -33,7 +33,9 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L SL} {
   lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-lappend lef_files $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_64x256.lef
+foreach macro $sram_macros {
+  lappend lef_files $platform/lef/$macro.lef
+}
 set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 exec klayout -zz -r flow/stream.py \
   -rd def_file=$build/6_final.def \

@@ -12,8 +12,6 @@ ROW_HEIGHT = 0.27
 M4_OFFSET, M4_PITCH = 0.012, 0.048
 M5_OFFSET, M5_PITCH = 0.012, 0.048
 PIN_WIDTH, PIN_LENGTH = 0.024, 0.084
-BANK = "fakeram_256x64"
-WEIGHTS = "fakeram7_64x256"
 
 
 def read_settings(paths):
@@ -145,9 +143,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--pins-from", help="plan whose pins a drop-in takes unchanged, outline included")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    bank_macro = settings["bank_macro"]
+    weights_macro = settings["weights_macro"]
+    halves = int(settings["bank_halves"])
     sizes, read_pins = read_lef_macros(args.lef)
     cells, ports = read_netlist(args.netlist)
 
@@ -158,7 +160,7 @@ def main():
     for cell, count in cells.items():
         if cell not in sizes:
             raise SystemExit(f"no LEF size for {cell}")
-        if cell in (BANK, WEIGHTS):
+        if cell in (bank_macro, weights_macro):
             macro_area += count * sizes[cell][0] * sizes[cell][1]
             continue
         swapped = re.sub(r"^DFFHQN(x\d)_", r"SDFH\1_", cell)
@@ -166,8 +168,9 @@ def main():
             scan_flops += count
         width, height = sizes[swapped]
         cell_area += count * width * height
-    if cells.get(BANK) != 8 or cells.get(WEIGHTS) != 1:
-        raise SystemExit(f"expected 8 {BANK} and 1 {WEIGHTS}, found {cells.get(BANK)} and {cells.get(WEIGHTS)}")
+    if cells.get(bank_macro) != 8 * halves or cells.get(weights_macro) != 1:
+        raise SystemExit(f"expected {8 * halves} {bank_macro} and 1 {weights_macro}, "
+                         f"found {cells.get(bank_macro)} and {cells.get(weights_macro)}")
 
     # outline: frozen, or a core of the target utilization at the aspect ratio, snapped to the site
     # width and row height, checked against what the netlist needs at the placement density
@@ -196,7 +199,10 @@ def main():
     keepout = settings["keepout_size"]
 
     # banks: two rows of two mirrored pairs, pin edges facing a channel, read pins facing the band
-    bank_width, bank_height = sizes[BANK]
+    # A bank of two halves is a stack of them, the low half on the band side, stack_gap apart.
+    bank_width, half_height = sizes[bank_macro]
+    stack_gap = settings.get("stack_gap", 0.0)
+    bank_height = round(halves * half_height + (halves - 1) * stack_gap, 4)
     channel = snap(settings["bank_channel"], SITE_WIDTH, mode="up")
     gap = snap(settings["macro_gap"], SITE_WIDTH, mode="up")
     halo = settings["macro_halo"]
@@ -209,8 +215,15 @@ def main():
             x = snap(x + bank_width + channel, SITE_WIDTH, core[0], "up")
             row_offsets[row].append(x)
             x = snap(x + bank_width + gap, SITE_WIDTH, core[0], "up")
-    south_y = macro_y(core[1], pin_offset(sizes[BANK], read_pins[BANK][0], "MX"), "up")
-    north_y = macro_y(core[3] - bank_height, pin_offset(sizes[BANK], read_pins[BANK][0], "R0"), "down")
+    # In a mirrored stack the outer half is flipped against the inner one, so that their pin-free ends
+    # meet, and the south row's outer half stands unflipped at the core's edge.
+    stack = settings.get("stack_order", "same")
+    if stack not in ("same", "mirrored"):
+        raise SystemExit(f"no stack order {stack}")
+    south_first = "R0" if halves > 1 and stack == "mirrored" else "MX"
+    south_y = macro_y(core[1], pin_offset(sizes[bank_macro], read_pins[bank_macro][0], south_first), "up")
+    north_y = macro_y(core[3] - bank_height, pin_offset(sizes[bank_macro], read_pins[bank_macro][0], "R0"), "down")
+    step_height = half_height + stack_gap
     # Bank b holds ring[2:0] = b and gather reads three adjacent rings, so the banks run round
     # the band: 0 to 3 west to east along the south row, 4 to 7 east to west along the north row.
     # Read data leave at the bottom of an unflipped bank, so the south row is flipped to face the band.
@@ -218,15 +231,29 @@ def main():
     south_orient = ["R180", "MX", "R180", "MX"]
     north_orient = ["MY", "R0", "MY", "R0"]
     for slot in range(4):
-        macros.append({"role": "bank", "index": slot, "x": row_offsets["south"][slot], "y": south_y, "orient": south_orient[slot]})
-        macros.append({"role": "bank", "index": 7 - slot, "x": row_offsets["north"][slot], "y": north_y, "orient": north_orient[slot]})
-    macros.sort(key=lambda macro: macro["index"])
+        for row, bank, y, orient in (("south", slot, south_y, south_orient[slot]), ("north", 7 - slot, north_y, north_orient[slot])):
+            if halves == 1:
+                macros.append({"role": "bank", "index": bank, "x": row_offsets[row][slot], "y": y, "orient": orient})
+                continue
+            flipped = {"R0": "MX", "MY": "R180", "MX": "R0", "R180": "MY"}
+            for half, name in enumerate(("low", "high")):
+                step = half if row == "north" else halves - 1 - half
+                outer = half == halves - 1
+                turned = flipped[orient] if stack == "mirrored" and outer else orient
+                macros.append({"role": "half", "index": f"{bank}.{name}", "x": row_offsets[row][slot],
+                               "y": round(y + step * step_height, 4), "orient": turned})
+    for macro in macros:
+        centre = macro["y"] + pin_offset(sizes[bank_macro], read_pins[bank_macro][0], macro["orient"])
+        phase = (centre - M4_OFFSET) / M4_PITCH
+        if abs(phase - round(phase)) > 1e-6:
+            raise SystemExit(f"bank {macro['index']} at {macro['y']} um {macro['orient']} has its pins off the M4 tracks")
+    macros.sort(key=lambda macro: str(macro["index"]))
     band = (round(south_y + bank_height, 4), north_y)
 
     # weight macro: pins east, read pins as near the die's middle height as the rows allow, in the
     # middle of the die or, where the core is too narrow for that, just east of the north row
-    weight_width, weight_height = sizes[WEIGHTS]
-    read_centre = sum(read_pins[WEIGHTS]) / 2
+    weight_width, weight_height = sizes[weights_macro]
+    read_centre = sum(read_pins[weights_macro]) / 2
     column = settings.get("weight_column", "centre")
     if column == "centre":
         weight_x = snap(die_width / 2 - weight_width / 2, SITE_WIDTH, core[0])
@@ -249,7 +276,7 @@ def main():
     if lowest > highest:
         raise SystemExit("weight macro does not fit between the bank rows")
     desired = min(max(die_height / 2 - read_centre, lowest), highest)
-    pin_shift = pin_offset(sizes[WEIGHTS], read_pins[WEIGHTS][0], "MY")
+    pin_shift = pin_offset(sizes[weights_macro], read_pins[weights_macro][0], "MY")
     weight_y = macro_y(desired, pin_shift, "up" if desired == lowest else "down" if desired == highest else "nearest")
     if not lowest - 1e-6 <= weight_y <= highest + 1e-6:
         raise SystemExit("no track-aligned place for the weight macro between the bank rows")
@@ -306,6 +333,14 @@ def main():
         place("north", north, "M5", [f"scan_in[{chain}]", f"scan_out[{chain}]"], centre, 1.0)
     for chain in range(clk_chains, chains):
         place("north", north, "M5", [f"scan_in[{chain}]", f"scan_out[{chain}]"], weight_centre + weight_width, 1.0)
+
+    # a drop-in keeps the pins of the macro that it replaces, shape for shape
+    if args.pins_from:
+        source = json.loads(Path(args.pins_from).read_text())
+        if source["die"] != [0.0, 0.0, die_width, die_height]:
+            raise SystemExit(f"outline {die_width} x {die_height} um differs from {args.pins_from}'s {source['die']}")
+        pins = source["pins"]
+        print(f"pins: {len(pins)} taken from {args.pins_from}")
 
     named = {pin["name"] for pin in pins}
     every = {bit for port in ports for bit in bits(ports, port)}

@@ -15,11 +15,26 @@ source $platform/openRoad/make_tracks.tcl
 
 # macros, found by their masters
 proc bank_instance {index} {
-  lindex [masters_of fakeram_256x64] $index
+  lindex [masters_of $::bank_macro] $index
+}
+
+# a half of a bank built from two memories, as bank.low or bank.high
+proc half_instance {index} {
+  lassign [split $index .] bank half
+  set found {}
+  foreach name [masters_of $::bank_macro] {
+    if {[string match "*g_bank?$bank?.u_bank.u_$half" [string map {\\ {}} $name]]} {
+      lappend found $name
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances for half $half of bank $bank"
+  }
+  lindex $found 0
 }
 
 proc weights_instance {index} {
-  lindex [masters_of fakeram7_64x256] $index
+  lindex [masters_of $::weights_macro] $index
 }
 
 foreach place $macro_places {

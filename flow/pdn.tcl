@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: M5 straps across their M4 supply pins, joined to the M8 straps above
 # The rows already stop short of the macros, and a halo here leaves rails beside them unfed.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $sram_macros -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width $macro_m5_strap_width -pitch $macro_m5_strap_pitch \
   -offset [expr {$macro_m5_strap_pitch / 2}] -spacing $macro_m5_strap_width
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -5,8 +5,13 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+foreach macro $sram_macros {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $build/6_final.def
 
 # cells, macros, pins and signal wires, without the supply grid that would cover them, at 0.3 um a

@@ -39,24 +39,26 @@ $(VIEWS)/pfe_func.sdc: $(VIEWS)/pfe_ff.lib $(GRADE_1G1_SDC)
 	$(call timed_in,$(BUILD),7_views_sdc_1g1,$(RELEASE_ENV) CORNERS=ss SDC_GRADE=1g1 VIEWS_SDC_ONLY=1 STAGE_IN=$(FINAL).odb \
 	  $(PNR) flow/views.tcl > $(BUILD)/7_views_sdc_1g1.log 2>&1)
 
-# At the derivative's grade, 1.1 GHz, the slow corner's session writes the constraints. From release
-# 1.5's build, views are written for both macros, the derivative's renamed hand-off set included.
+# At a derivative's grade, 1.1 GHz, the slow corner's session writes the constraints. From release
+# 1.5's build, views are written for the three macros, the derivatives' renamed hand-off sets included.
+DERIVATIVES := pfe_compact pfe_m128
+
 views: $(VIEW_FILES)
 ifeq ($(VARIANT),pfe)
-	@$(MAKE) --no-print-directory VARIANT=pfe_compact views handoff
+	@for variant in $(DERIVATIVES); do $(MAKE) --no-print-directory VARIANT=$$variant views handoff || exit 1; done
 endif
 
-# the derivative's hand-off views: the signed-off views of module pfe with the macro renamed, held
+# a derivative's hand-off views: the signed-off views of module pfe with the macro renamed, held
 # to them but for the name (checks/handoff_check.py)
 HANDOFF := $(BUILD)/handoff
-HANDOFF_NAME := pfe_compact
+HANDOFF_NAME := $(VARIANT)
 
 $(HANDOFF)/$(HANDOFF_NAME).gds: $(VIEW_FILES) flow/handoff.py
 	$(call timed_in,$(BUILD),7_handoff,python3 flow/handoff.py --views $(VIEWS) --name $(HANDOFF_NAME) --out $(HANDOFF) \
 	  > $(BUILD)/7_handoff.log 2>&1)
 	@cat $(BUILD)/7_handoff.log
 
-ifeq ($(VARIANT),pfe_compact)
+ifneq ($(VARIANT),pfe)
 handoff: $(HANDOFF)/$(HANDOFF_NAME).gds
 else
 handoff:
@@ -89,13 +91,14 @@ picture: $(BUILD)/layout.png $(BUILD)/layout_keepout.png
 
 # Sign-off rebuilds whatever is out of date, from synthesis to the GDS and views, then runs the
 # project's layout checks and the whole sign-off. Every part runs before any result counts. From
-# release 1.5's build (VARIANT pfe) it takes the derivative too: both layouts are built first, then
-# each one's checks, and the three sign-offs run side by side.
+# release 1.5's build (VARIANT pfe) it takes the derivatives too: the three layouts are built first,
+# then each one's checks, and the four sign-offs run side by side.
 ifeq ($(VARIANT),pfe)
 signoff: final views picture check-floorplan
-	@$(MAKE) --no-print-directory VARIANT=pfe_compact final views handoff picture check-floorplan
+	@for variant in $(DERIVATIVES); do \
+	  $(MAKE) --no-print-directory VARIANT=$$variant final views handoff picture check-floorplan || exit 1; done
 	@status=0; $(MAKE) --no-print-directory back-checks || status=1; \
-	  $(MAKE) --no-print-directory VARIANT=pfe_compact back-checks || status=1; \
+	  for variant in $(DERIVATIVES); do $(MAKE) --no-print-directory VARIANT=$$variant back-checks || status=1; done; \
 	  $(MAKE) --no-print-directory signoff-release || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown || status=1; exit $$status
 else
@@ -106,17 +109,18 @@ signoff: final views handoff picture check-floorplan
 endif
 
 # The configurations judge their builds side by side, each in a folder of its own, so that none waits
-# an hour for another: release 1.5 at both grades and the derivative from release 1.5's build, the
-# derivative alone from its own.
+# an hour for another: release 1.5 at both grades and the derivatives from release 1.5's build, a
+# derivative alone from its own. Four runs of three threads stay within the machine's 15.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS := 3
 ifeq ($(VARIANT),pfe)
-SIGNOFF_RUNS := pfe pfe_1g2 pfe_compact
+SIGNOFF_RUNS := pfe pfe_1g2 $(DERIVATIVES)
 else
-SIGNOFF_RUNS := pfe_compact
+SIGNOFF_RUNS := $(VARIANT)
 endif
 
 define signoff_timed
-	start=$$(date +%s); signoff run -j $(THREADS) $(1) --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).log 2>&1; status=$$?; \
+	start=$$(date +%s); signoff run -j $(SIGNOFF_THREADS) $(1) --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).log 2>&1; status=$$?; \
 	  echo "signoff $(2) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(SIGNOFF_OUT)/times.txt; exit $$status
 endef
 
@@ -135,11 +139,10 @@ define power_breakdown
 endef
 
 power-breakdown:
-ifeq ($(VARIANT),pfe)
-	$(call power_breakdown,pfe)
-	$(call power_breakdown,pfe_1g2)
-endif
-	$(call power_breakdown,pfe_compact)
+	@status=0; for run in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory power-breakdown-$$run || status=1; done; exit $$status
+
+power-breakdown-%:
+	$(call power_breakdown,$*)
 
 # the breakdown passes a sign-off power run and fails on doctored copies of its table
 test-power-breakdown:
@@ -199,26 +202,26 @@ views-check: $(VIEW_FILES)
 	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
 
 # the hand-off LEF's outline, pins and obstructions against a reference: release 1.3's for release
-# 1.5, so that either layout fits the SoC, and the derivative's own, taken from its first signed-off
-# hand-off LEF, for pfe_compact
+# 1.5, so that either layout fits the SoC, and for pfe_m128, a drop-in, under its own name; the
+# compact derivative's own, taken from its first signed-off hand-off LEF, for pfe_compact
 ifeq ($(VARIANT),pfe)
 LEF_PINS_REF := checks/release_1_3_lef_pins.txt
 HANDOFF_LEF := $(VIEWS)/pfe.lef
 LEF_READY := $(VIEWS)/pfe_ss.lib
 else
-LEF_PINS_REF := checks/compact_1_6_lef_pins.txt
+LEF_PINS_REF := $(if $(filter pfe_m128,$(VARIANT)),checks/release_1_3_lef_pins.txt,checks/compact_1_6_lef_pins.txt)
 HANDOFF_LEF := $(HANDOFF)/$(HANDOFF_NAME).lef
 LEF_READY := $(HANDOFF)/$(HANDOFF_NAME).gds
 endif
 
 lef-pins: $(LEF_READY)
-	python3 checks/lef_pins.py --lef $(HANDOFF_LEF) --ref $(LEF_PINS_REF)
+	python3 checks/lef_pins.py --lef $(HANDOFF_LEF) --ref $(LEF_PINS_REF) --name $(HANDOFF_NAME)
 
 test-lef-pins: $(LEF_READY)
-	python3 tests/test_lef_pins.py --lef $(HANDOFF_LEF) --ref $(LEF_PINS_REF) --work $(BUILD)/bad_inputs/lef_pins
+	python3 tests/test_lef_pins.py --lef $(HANDOFF_LEF) --ref $(LEF_PINS_REF) --name $(HANDOFF_NAME) --work $(BUILD)/bad_inputs/lef_pins
 
 back-checks: loop-report clock-report vt-share keepout router-drc scan-shift xprop revision views-check lef-pins
-ifeq ($(VARIANT),pfe_compact)
+ifneq ($(VARIANT),pfe)
 back-checks: handoff-check grade-report
 endif
 
@@ -294,6 +297,17 @@ test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
 	$(MAKE) --no-print-directory test-power-breakdown
 	$(MAKE) --no-print-directory test-trial
 	$(MAKE) --no-print-directory VARIANT=pfe_compact test-handoff-check
+	$(MAKE) --no-print-directory VARIANT=pfe_m128 test-handoff-check test-sram-derate
 	@echo "test-back-checks: PASS every check failed on its bad input"
+
+# pfe_m128's constraints stop where a memory's name matches no library cell
+test-sram-derate: $(FINAL).ok
+	rm -rf $(BAD)/sram_derate && mkdir -p $(BAD)/sram_derate/constraints
+	cp constraints/*.sdc $(BAD)/sram_derate/constraints/
+	sed -i 's/^set sram_names {fakeram7_128x64 /set sram_names {fakeram7_128x46 /' $(BAD)/sram_derate/constraints/pfe_m128_func.sdc
+	$(RELEASE_ENV) BUILD_DIR=$(BAD)/sram_derate CONSTRAINTS_DIR=$(BAD)/sram_derate/constraints \
+	  STAGE_IN=$(FINAL).odb $(PNR) checks/loop_report.tcl 2>&1 | \
+	  grep 'constraints: no library cell fakeram7_128x46 to derate'
+
 
 include flow/trial.mk

@@ -1,3 +1,12 @@
+# memories
+set bank_macro fakeram_256x64
+set bank_halves 1
+set weights_macro fakeram7_64x256
+set sram_macros {fakeram_256x64 fakeram7_64x256}
+
+# constraints by mode, constraints/PREFIX_MODE.sdc at 1.1 GHz
+set sdc_prefix pfe
+
 # floorplan
 # The outline is frozen: 53% starting utilization of the netlist at RTL freeze, 4:3.
 set die_width 191.970

@@ -23,7 +23,7 @@ PLAN = [
     ("pfe_weight_mem", "u_weight_mem", None),
     ("top level", "", None),
 ]
-MACROS = ("fakeram_256x64", "fakeram7_64x256")
+MACROS = ("fakeram_256x64", "fakeram7_128x64", "fakeram7_64x256")
 
 
 def unit_of(instance):

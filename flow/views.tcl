@@ -15,7 +15,7 @@ set sdc_only [expr {[info exists ::env(VIEWS_SDC_ONLY)] && $::env(VIEWS_SDC_ONLY
 # The timing model would count the port driver into every arc, so the modes are read again from
 # copies without set_driving_cell.
 proc grade_sdc {mode} {
-  return $::constraints/pfe_${mode}$::sdc_suffix.sdc
+  return $::constraints/${::sdc_prefix}_${mode}$::sdc_suffix.sdc
 }
 
 proc mode_sdc {mode} {
