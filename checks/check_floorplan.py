@@ -9,8 +9,6 @@ from pathlib import Path
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
-BANK = "fakeram_256x64"
-WEIGHTS = "fakeram7_64x256"
 # DEF orientation names: pins on the left edge in N (R0) and FS (MX), on the right in FN (MY) and S (R180)
 PINS_LEFT = {"N", "FS"}
 PINS_RIGHT = {"FN", "S"}
@@ -327,15 +325,32 @@ def main():
         report.check(f"{kind} routing on {layers[0]} to {layers[1]}", all(layer in SIGNAL_LAYERS for layer in layers))
 
     # macros: banks in mirrored pairs whose pin edges face a shared channel, weights with pins east
-    banks = {name: component for name, component in placed["components"].items() if component["master"] == BANK}
-    weights = {name: component for name, component in placed["components"].items() if component["master"] == WEIGHTS}
-    report.check("eight banks and one weight macro", len(banks) == 8 and len(weights) == 1, f"{len(banks)} and {len(weights)}")
+    bank_macro = settings["bank_macro"]
+    halves = int(settings["bank_halves"])
+    banks = {name: component for name, component in placed["components"].items() if component["master"] == bank_macro}
+    weights = {name: component for name, component in placed["components"].items() if component["master"] == settings["weights_macro"]}
+    report.check(f"{8 * halves} {bank_macro} and one weight macro", len(banks) == 8 * halves and len(weights) == 1,
+                 f"{len(banks)} and {len(weights)}")
     middle = (die[1] + die[3]) / 2
-    bank_width = cells[BANK]["size"][0]
+    bank_width, half_height = cells[bank_macro]["size"]
+
+    # a bank of two halves is a stack of them, stack_gap apart, with one orientation
+    stack_gap = settings.get("stack_gap", 0.0)
+    if halves == 2:
+        for bank in range(8):
+            pair = [component for name, component in banks.items()
+                    if re.search(rf"g_bank\\?\[{bank}\\?\]\.u_bank\.u_(low|high)$", name)]
+            ok = (len(pair) == 2 and abs(pair[0]["x"] - pair[1]["x"]) < 1e-3 and pair[0]["orient"] == pair[1]["orient"]
+                  and abs(abs(pair[0]["y"] - pair[1]["y"]) - half_height - stack_gap) < 1e-3)
+            report.check(f"bank {bank}: halves stacked {stack_gap} um apart", ok, f"{len(pair)} halves")
+    mirrored = settings.get("stack_order", "same") == "mirrored"
     for name, bank in sorted(banks.items()):
         south = bank["y"] < middle
         flipped = bank["orient"] in ("FS", "S")
-        report.check(f"bank {name} read pins face the band", flipped == south, f"orientation {bank['orient']}")
+        if halves == 2 and mirrored and name.endswith("u_high"):
+            report.check(f"bank half {name} turned from its inner half", flipped != south, f"orientation {bank['orient']}")
+        else:
+            report.check(f"bank {name} read pins face the band", flipped == south, f"orientation {bank['orient']}")
         if bank["orient"] in PINS_LEFT:
             edge = bank["x"]
             partners = [other["x"] + bank_width for other in banks.values()

@@ -210,11 +210,46 @@ def shapes_differ(old, new):
     return False, ", ".join(parts)
 
 
-def compare(ref, lef):
-    """Differences of the LEF's macro from the reference, each (kind, text), in the reference's order."""
+def straps(shapes, height):
+    """Supply shapes joined along their length: the (layer, x1, x2) of straps that run at least 95% of
+    the macro's height, and the count of shorter pieces."""
+    runs = {}
+    for layer, _text, (x1, y1, x2, y2) in shapes:
+        runs.setdefault((layer, x1, x2), []).append((y1, y2))
+    full = set()
+    pieces = 0
+    for key, spans in runs.items():
+        spans.sort()
+        merged = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= merged[-1][1] + Decimal("0.01"):
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        for low, high in merged:
+            if high - low >= height * Decimal("0.95"):
+                full.add(key)
+            else:
+                pieces += 1
+    return full, pieces
+
+
+def drop_in(ref, lef, name):
+    return name is not None and name != ref.name
+
+
+def supply(pin):
+    return pin["USE"] in ("POWER", "GROUND")
+
+
+def compare(ref, lef, name=None):
+    """Differences of the LEF's macro from the reference, each (kind, text), in the reference's order.
+    A drop-in under another name gives that name, which then stands for the reference's."""
     found = []
-    if ref.name != lef.name:
-        found.append(("MACRO", f"MACRO {lef.name}, not {ref.name}"))
+    renamed = drop_in(ref, lef, name)
+    expected = name or ref.name
+    if lef.name != expected:
+        found.append(("MACRO", f"MACRO {lef.name}, not {expected}"))
     for keyword in HEADER:
         old, new = ref.header.get(keyword, []), lef.header.get(keyword, [])
         if [canonical(line) for line in old] != [canonical(line) for line in new]:
@@ -230,6 +265,16 @@ def compare(ref, lef):
                 found.append((f"pin {keyword}", f"pin {name} {keyword} {old[keyword]} -> {new[keyword]}"))
         flat_old = [shape for port in old["ports"] for shape in port]
         flat_new = [shape for port in new["ports"] for shape in port]
+        # A drop-in keeps the reference's full-height supply straps. The grid's short pieces over the
+        # gaps between macros follow its own macros, and are only counted.
+        if renamed and supply(old):
+            height = number(ref.header["SIZE"][0].split()[3])
+            if straps(flat_old, height)[0] != straps(flat_new, height)[0]:
+                gone = straps(flat_old, height)[0] - straps(flat_new, height)[0]
+                added = straps(flat_new, height)[0] - straps(flat_old, height)[0]
+                found.append(("supply straps", f"pin {name} full-height straps differ: {len(gone)} only in the "
+                                               f"reference, {len(added)} only in the LEF"))
+            continue
         if Counter((s[0], s[2]) for s in flat_old) != Counter((s[0], s[2]) for s in flat_new):
             moved, text = shapes_differ(flat_old, flat_new)
             found.append(("pin shapes", f"pin {name} {'shape moved' if moved else 'shapes differ'}: {text}"))
@@ -273,6 +318,7 @@ def main():
     mode.add_argument("--lef", help="LEF to compare with --ref")
     parser.add_argument("--out", metavar="REF", help="reference written by --extract")
     parser.add_argument("--ref", metavar="REF", help="reference written by --extract, or a LEF")
+    parser.add_argument("--name", help="macro name that the LEF must declare, where it differs from the reference's")
     parser.add_argument("--label", default="the hand-off LEF", help="what the extracted LEF is, for the header")
     args = parser.parse_args()
     if args.extract and not args.out:
@@ -290,9 +336,17 @@ def main():
     except Failure as error:
         print(f"lef_pins: FAIL {error}")
         return 1
-    found = compare(ref, lef)
+    found = compare(ref, lef, args.name)
     if not found:
-        print(f"lef_pins: PASS {args.lef} equals {args.ref}: {lef.summary()}")
+        renamed = f" but for the name {lef.name}" if lef.name != ref.name else ""
+        if drop_in(ref, lef, args.name):
+            height = number(ref.header["SIZE"][0].split()[3])
+            for pin in (pin for pin in ref.pins.values() if supply(pin)):
+                old = straps([shape for port in pin["ports"] for shape in port], height)
+                new = straps([shape for port in lef.pins[pin["name"]]["ports"] for shape in port], height)
+                renamed += (f"; {pin['name']}: {len(old[0])} full-height straps alike, short pieces {old[1]} in the "
+                            f"reference and {new[1]} in the LEF")
+        print(f"lef_pins: PASS {args.lef} equals {args.ref}{renamed}: {lef.summary()}")
         return 0
     kinds = Counter(kind for kind, _text in found)
     more = f"; and {len(found) - SHOWN} more" if len(found) > SHOWN else ""

@@ -167,6 +167,27 @@ if {[catch {
     report_row $path weight_bus data $check $corner $side
   }
 
+  # bank read path of split banks, from each half's clock pin through the read select
+  if {[info exists bank_read_clock]} {
+    set bank_clocks [get_pins -quiet $bank_read_clock]
+    if {[llength $bank_clocks] != 8 * $bank_halves} {
+      error "[llength $bank_clocks] bank clock pins for $bank_read_clock, not [expr {8 * $bank_halves}]"
+    }
+    foreach {class pattern} [list compare $bank_read_compare gather $bank_read_gather] {
+      set ends [register_pins $pattern "name == D"]
+      if {![llength $ends]} {
+        error "bank read $class: $pattern matches no register"
+      }
+      foreach {check corner side} {setup ss max hold ff min} {
+        set path [worst_path $bank_clocks $ends $corner $side]
+        if {$path eq ""} {
+          error "no bank read $check path to $pattern at $corner"
+        }
+        report_row $path bank_read $class $check $corner $side
+      }
+    }
+  }
+
   # lane of the worst accumulate loop
   if {![info exists worst_paths(accumulate,loop,setup)]} {
     error "no accumulate loop path"

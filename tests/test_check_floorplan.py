@@ -8,16 +8,25 @@ import sys
 from pathlib import Path
 
 
+MACROS = {"bank_macro": "fakeram_256x64", "weights_macro": "fakeram7_64x256", "bank_halves": "1"}
+
+
 def move_bank_into_keepout(text):
-    return re.sub(r"(fakeram_256x64 \+ FIXED \( )\d+ \d+( \) \S+ ;)", r"\g<1>0 0\2", text, count=1)
+    return re.sub(rf"({MACROS['bank_macro']} \+ FIXED \( )\d+ \d+( \) \S+ ;)", r"\g<1>0 0\2", text, count=1)
 
 
 def turn_bank(text):
-    return re.sub(r"(fakeram_256x64 \+ FIXED \( \d+ \d+ \) )S ;", r"\1N ;", text, count=1)
+    return re.sub(rf"({MACROS['bank_macro']} \+ FIXED \( \d+ \d+ \) )S ;", r"\1N ;", text, count=1)
+
+
+def lift_half(text):
+    """One half of a stack moved 2.16 um off its partner, still on the row and track grid."""
+    return re.sub(rf"(u_low {MACROS['bank_macro']} \+ FIXED \( \d+ )(\d+)( \) )",
+                  lambda match: f"{match.group(1)}{int(match.group(2)) + 2160}{match.group(3)}", text, count=1)
 
 
 def turn_weights(text):
-    return re.sub(r"(fakeram7_64x256 \+ FIXED \( \d+ \d+ \) )FN ;", r"\1N ;", text, count=1)
+    return re.sub(rf"({MACROS['weights_macro']} \+ FIXED \( \d+ \d+ \) )FN ;", r"\1N ;", text, count=1)
 
 
 def move_point_pin_south(text):
@@ -69,6 +78,14 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
+    for line in "\n".join(Path(path).read_text() for path in args.settings).splitlines():
+        match = re.match(r"\s*set\s+(bank_macro|weights_macro|bank_halves)\s+(\S+)\s*$", line)
+        if match:
+            MACROS[match.group(1)] = match.group(2)
+    doctors = dict(DOCTORS)
+    if MACROS["bank_halves"] == "2":
+        doctors["half lifted off its stack"] = lift_half
+
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     original = Path(args.placed).read_text()
@@ -78,7 +95,7 @@ def main():
     print(f"{'ok' if code == 0 else 'FAIL'} placed design passes (exit {code})")
     passed, failed = (passed + 1, failed) if code == 0 else (passed, failed + 1)
 
-    for name, doctor in DOCTORS.items():
+    for name, doctor in doctors.items():
         text = doctor(original)
         if text == original:
             print(f"FAIL {name}: the doctored copy equals the original")

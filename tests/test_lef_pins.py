@@ -161,6 +161,26 @@ def truncated(lines, _shift):
 
 
 # name: (doctor, must pass); a doctor of None runs the check on a LEF or reference that does not exist
+def strap_removed(lines, _shift):
+    """Drops every shape of the VDD pin in the column of its first full-height strap."""
+    start, end = next((start, end) for name, start, end in pins(lines) if name == "VDD")
+    column = None
+    kept = []
+    for index in range(start, end + 1):
+        match = RECT.match(lines[index])
+        if match:
+            x1, x2 = Decimal(match.group(2)), Decimal(match.group(4))
+            tall = Decimal(match.group(5)) - Decimal(match.group(3)) > 100
+            if column is None and x2 - x1 == Decimal("0.48") and tall:
+                column = x1
+            if x1 == column:
+                continue
+        kept.append(lines[index])
+    if column is None:
+        raise ValueError("no full-height VDD strap")
+    return lines[:start] + kept + lines[end + 1:], ["VDD"]
+
+
 CASES = {
     "unmodified": (lambda lines, _shift: (lines, []), True),
     "reformatted": (reformatted, True),
@@ -175,14 +195,15 @@ CASES = {
     "pin_line_not_parsed": (strange_pin_line, False),
     "obs_line_not_parsed": (strange_obs_line, False),
     "truncated": (truncated, False),
+    "strap_removed": (strap_removed, False),
     "missing_lef": (None, False),
     "missing_reference": (None, False),
 }
 
 
-def run_check(check, lef, ref):
-    result = subprocess.run([sys.executable, str(check), "--lef", str(lef), "--ref", str(ref)],
-                            capture_output=True, text=True)
+def run_check(check, lef, ref, name):
+    command = [sys.executable, str(check), "--lef", str(lef), "--ref", str(ref)] + (["--name", name] if name else [])
+    result = subprocess.run(command, capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines() if line.startswith("lef_pins: ")]
     line = lines[0] if len(lines) == 1 else f"<{len(lines)} result lines> {result.stdout.strip()} {result.stderr.strip()}"
     return result.returncode, line, len(lines)
@@ -195,6 +216,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the doctored copies")
     parser.add_argument("--shift", type=Decimal, default=Decimal("0.144"), help="move of the pin shape, um")
     parser.add_argument("--check", default=str(ROOT / "checks" / "lef_pins.py"))
+    parser.add_argument("--name", help="macro name of the LEF, for a drop-in under another name")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -227,7 +249,7 @@ def main():
                 failures.append(f"{name}: copy equals the original")
                 continue
             lef.write_text("\n".join(lines) + "\n")
-        code, line, count = run_check(args.check, lef, ref)
+        code, line, count = run_check(args.check, lef, ref, args.name)
         why = []
         if count != 1:
             why.append("not exactly one result line")
@@ -247,7 +269,7 @@ def main():
     if failures:
         print(f"test_lef_pins: FAIL {len(failures)} of {len(CASES)} cases: {' | '.join(failures)}")
         return 1
-    print(f"test_lef_pins: PASS {len(CASES)} cases (the LEF and a reformatted copy pass, 5 doctored copies fail "
+    print(f"test_lef_pins: PASS {len(CASES)} cases (the LEF and a reformatted copy pass, 6 doctored copies fail "
           f"each for its reason, 8 bad inputs refused)")
     return 0
 
