@@ -38,7 +38,7 @@ $(TRIAL)/1_synth.sha: $(TRIAL)/src.ok tools/synth.tcl $(SDC_FILE) FORCE
 	$(call content,$@,$(TRIAL_RTL) tools/synth.tcl $(SDC_FILE),$(SYNTH) $(SYNTH_EFFORT))
 
 $(TRIAL_NETLIST): $(TRIAL)/1_synth.sha
-	$(call timed_in,$(TRIAL),1_synth,env SYNTH_DIR=$(TRIAL)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(call timed_in,$(TRIAL),1_synth,env SYNTH_DIR=$(TRIAL)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SRAM_MACROS="$(SRAM_MACROS)" \
 	  RTL_FILES="$(TRIAL_RTL)" SYNTH_NETLIST=$@ SDC_FILE=$(SDC_FILE) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) > $(TRIAL)/1_synth.log 2>&1)
 
 trial-synth: $(TRIAL_NETLIST)
