@@ -131,15 +131,31 @@ signoff-release:
 	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	  for run in $(SIGNOFF_RUNS); do tail -n 2 $(SIGNOFF_OUT)/$$run.log; done; exit $$status
 
-# power of each grade's sign-off run by unit and class, with that grade's SRAM figures, held to its
-# power_mw within 1%
+# power of each sign-off run by unit and class, with that configuration's SRAM figures, held to its
+# power_mw within 1%, and the SRAM models split into leakage, clock pin, input pins and switching by
+# a second timing session with the clock pin's energy alone (checks/sram_power.tcl)
 define power_breakdown
+	@rm -rf $(SIGNOFF_OUT)/sram_split_$(1) && env RUN_DIR=$(SIGNOFF_OUT)/$(1) SRAM_SPLIT_OUT=$(SIGNOFF_OUT)/sram_split_$(1).tsv \
+	  SCRATCH_DIR=$(SIGNOFF_OUT)/sram_split_$(1) openroad -no_init -exit checks/sram_power.tcl > $(SIGNOFF_OUT)/sram_power_$(1).log 2>&1; \
+	  status=$$?; grep -h '^sram_power:' $(SIGNOFF_OUT)/sram_power_$(1).log || { echo "sram_power: FAIL no result, log $(SIGNOFF_OUT)/sram_power_$(1).log"; exit 1; }; \
+	  test $$status -eq 0
 	@python3 checks/power_breakdown.py --run $(SIGNOFF_OUT)/$(1) --limits signoff/$(1).limits.toml \
-	  > $(SIGNOFF_OUT)/power_breakdown_$(1).txt; status=$$?; tail -n 1 $(SIGNOFF_OUT)/power_breakdown_$(1).txt; exit $$status
+	  --sram-split $(SIGNOFF_OUT)/sram_split_$(1).tsv > $(SIGNOFF_OUT)/power_breakdown_$(1).txt; status=$$?; \
+	  tail -n 1 $(SIGNOFF_OUT)/power_breakdown_$(1).txt; exit $$status
 endef
 
+# the runs' breakdowns side by side, then pfe_m128 against pfe at 1.1 GHz, part by part
 power-breakdown:
-	@status=0; for run in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory power-breakdown-$$run || status=1; done; exit $$status
+	@status=0; pids=""; for run in $(SIGNOFF_RUNS); do \
+	  $(MAKE) --no-print-directory power-breakdown-$$run > $(SIGNOFF_OUT)/power_breakdown_$$run.log 2>&1 & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for run in $(SIGNOFF_RUNS); do cat $(SIGNOFF_OUT)/power_breakdown_$$run.log; done; exit $$status
+ifeq ($(VARIANT),pfe)
+	@python3 checks/power_breakdown.py --run $(SIGNOFF_OUT)/pfe_m128 --limits signoff/pfe_m128.limits.toml \
+	  --sram-split $(SIGNOFF_OUT)/sram_split_pfe_m128.tsv --before $(SIGNOFF_OUT)/pfe --before-limits signoff/pfe.limits.toml \
+	  --before-sram-split $(SIGNOFF_OUT)/sram_split_pfe.tsv > $(SIGNOFF_OUT)/power_m128_against_pfe.txt; status=$$?; \
+	  tail -n 1 $(SIGNOFF_OUT)/power_m128_against_pfe.txt; exit $$status
+endif
 
 power-breakdown-%:
 	$(call power_breakdown,$*)

@@ -73,6 +73,48 @@ def sram_removed(lines):
     return [line for line in lines if not line.split("\t")[1:2] == ["fakeram7_64x256"]]
 
 
+def write_split(folder):
+    """an SRAM split made from the table, all internal power put on the clock pin"""
+    parts = {}
+    for line in (folder / "power" / "instances.tsv").read_text().splitlines()[1:]:
+        fields = line.split("\t")
+        if fields[1].startswith("fakeram"):
+            internal, switching, leakage, total = (float(value) * 1e3 for value in fields[2:])
+            entry = parts.setdefault(fields[1], [0, 0.0, 0.0, 0.0, 0.0])
+            for index, value in enumerate((1, leakage, internal, switching, total)):
+                entry[index] += value
+    lines = ["cell\tinstances\tleakage_mw\tclock_mw\tinput_pins_mw\tswitching_mw\ttotal_mw"]
+    for cell, (count, leakage, clock, switching, total) in sorted(parts.items()):
+        lines.append(f"{cell}\t{count}\t{leakage:.6f}\t{clock:.6f}\t0.000000\t{switching:.6f}\t{total:.6f}")
+    split = folder / "sram_split.tsv"
+    split.write_text("\n".join(lines) + "\n")
+    return split
+
+
+def edit_split(split, edit):
+    lines = split.read_text().splitlines()
+    split.write_text("\n".join(edit(lines)) + "\n")
+
+
+def split_total_off(lines):
+    """2% more leakage and total for the weight macro"""
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == "fakeram7_64x256":
+            added = 0.02 * float(fields[6])
+            fields[2] = f"{float(fields[2]) + added:.6f}"
+            fields[6] = f"{float(fields[6]) + added:.6f}"
+            lines[index] = "\t".join(fields)
+    return lines
+
+
+def split_word_for_number(lines):
+    fields = lines[1].split("\t")
+    fields[3] = "n/a"
+    lines[1] = "\t".join(fields)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, type=Path)
@@ -82,8 +124,8 @@ def main():
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
 
-    def run(folder, limits):
-        result = subprocess.run([sys.executable, str(SCRIPT), "--run", str(folder), "--limits", str(limits)],
+    def run(folder, limits, extra=()):
+        result = subprocess.run([sys.executable, str(SCRIPT), "--run", str(folder), "--limits", str(limits), *extra],
                                 capture_output=True, text=True)
         last = (result.stdout.strip().splitlines() or [""])[-1]
         return result.returncode, last
@@ -115,10 +157,34 @@ def main():
         if not caught:
             print(f"  MISSED: expected a FAIL naming '{expected}'")
             failures += 1
+
+    # the SRAM split, made from the table and then doctored
+    folder = copy_run(args.run, args.work, "split_good")
+    code, last = run(folder, args.limits, ["--sram-split", str(write_split(folder))])
+    print(f"a split that agrees with the table: exit {code}: {last}")
+    if code != 0 or not last.startswith("power_breakdown: PASS"):
+        failures += 1
+    split_cases = [
+        ("a split 2% above the table for the weight macro", split_total_off, "from the table's"),
+        ("a word for a number in the split", split_word_for_number, "unparsed line"),
+    ]
+    for number, (label, edit, expected) in enumerate(split_cases):
+        folder = copy_run(args.run, args.work, f"split_{number}")
+        split = write_split(folder)
+        edit_split(split, edit)
+        code, last = run(folder, args.limits, ["--sram-split", str(split)])
+        caught = code != 0 and last.startswith("power_breakdown: FAIL") and expected in last
+        print(f"{label}: exit {code}: {last}")
+        if not caught:
+            print(f"  MISSED: expected a FAIL naming '{expected}'")
+            failures += 1
+
+    doctored = len(cases) + len(split_cases)
     if failures:
-        print(f"test_power_breakdown: FAIL {failures} of {len(cases) + 1} cases")
+        print(f"test_power_breakdown: FAIL {failures} of {doctored + 2} cases")
         return 1
-    print(f"test_power_breakdown: PASS the run passed and {len(cases)} doctored copies failed, each for its reason")
+    print(f"test_power_breakdown: PASS the run passed with and without an SRAM split, and {doctored} doctored "
+          f"copies failed, each for its reason")
     return 0
 
 
