@@ -54,31 +54,32 @@ def gds_label_moved(db, layout, top):
     raise SystemExit("test_handoff_check: no m_axis_tdata label on 40/2")
 
 
-# name: (file to doctor, how, text that the failure must hold)
-CASES = {
-    "LEF macro left as pfe": ("pfe_compact.lef", lambda p: replace_once(p, r"^MACRO pfe_compact$", "MACRO pfe"),
-                              "pfe_compact.lef still declares pfe"),
-    "LEF pin moved": ("pfe_compact.lef", lambda p: replace_once(
-        p, r"^(\s*RECT\s+)(\S+)(\s+\S+\s+)(\S+)(\s+\S+\s*;)$",
-        lambda m: f"{m.group(1)}{float(m.group(2)) + 0.048:.3f}{m.group(3)}{float(m.group(4)) + 0.048:.3f}{m.group(5)}"),
-        "LEF pin shapes without their GDS pin shape"),
-    "Liberty cell left as pfe": ("pfe_compact_ss.lib", lambda p: replace_once(p, r'cell \("pfe_compact"\)', 'cell ("pfe")'),
-                                 "pfe_compact_ss.lib still declares pfe"),
-    "netlist instance changed": ("pfe_compact.v", lambda p: replace_once(p, r"^(\s*)BUFx4_ASAP7_75t_L ", r"\1BUFx6f_ASAP7_75t_L "),
-                                 "pfe_compact.v differs from pfe.v with the name mapped in 1 lines"),
-    "SPEF capacitance changed": ("pfe_compact.spef", lambda p: replace_once(p, r"^(\*D_NET \S+ )(\S+)", r"\g<1>9.999"),
-                                 "pfe_compact.spef differs from pfe.spef"),
-    "SDC line dropped": ("pfe_compact_func.sdc", lambda p: replace_once(p, r"^set_input_delay .*\n", ""),
-                         "pfe_compact_func.sdc differs from pfe_func.sdc"),
-    "GDS top still named pfe": ("pfe_compact.gds", lambda p: gds_edit(p, gds_top_named_pfe),
-                                "pfe_compact.gds holds a cell named pfe"),
-    "GDS with an extra cell named pfe": ("pfe_compact.gds", lambda p: gds_edit(p, gds_extra_cell_pfe),
-                                         "pfe_compact.gds holds a cell named pfe"),
-    "GDS shape added": ("pfe_compact.gds", lambda p: gds_edit(p, gds_shape_added), "30/0: 1 polygons"),
-    "GDS label moved off its pin": ("pfe_compact.gds", lambda p: gds_edit(p, gds_label_moved),
-                                    "LEF pins without a GDS label"),
-    "view missing": ("pfe_compact_ff.lib", lambda p: p.unlink(), "no "),
-}
+# case: (file to doctor, how, text that the failure must hold), for the derivative's name
+def cases(name):
+    return {
+        "LEF macro left as pfe": (f"{name}.lef", lambda p: replace_once(p, rf"^MACRO {name}$", "MACRO pfe"),
+                                  f"{name}.lef still declares pfe"),
+        "LEF pin moved": (f"{name}.lef", lambda p: replace_once(
+            p, r"^(\s*RECT\s+)(\S+)(\s+\S+\s+)(\S+)(\s+\S+\s*;)$",
+            lambda m: f"{m.group(1)}{float(m.group(2)) + 0.048:.3f}{m.group(3)}{float(m.group(4)) + 0.048:.3f}{m.group(5)}"),
+            "LEF pin shapes without their GDS pin shape"),
+        "Liberty cell left as pfe": (f"{name}_ss.lib", lambda p: replace_once(p, rf'cell \("{name}"\)', 'cell ("pfe")'),
+                                     f"{name}_ss.lib still declares pfe"),
+        "netlist instance changed": (f"{name}.v", lambda p: replace_once(p, r"^(\s*)BUFx4_ASAP7_75t_L ", r"\1BUFx6f_ASAP7_75t_L "),
+                                     f"{name}.v differs from pfe.v with the name mapped in 1 lines"),
+        "SPEF capacitance changed": (f"{name}.spef", lambda p: replace_once(p, r"^(\*D_NET \S+ )(\S+)", r"\g<1>9.999"),
+                                     f"{name}.spef differs from pfe.spef"),
+        "SDC line dropped": (f"{name}_func.sdc", lambda p: replace_once(p, r"^set_input_delay .*\n", ""),
+                             f"{name}_func.sdc differs from pfe_func.sdc"),
+        "GDS top still named pfe": (f"{name}.gds", lambda p: gds_edit(p, gds_top_named_pfe),
+                                    f"{name}.gds holds a cell named pfe"),
+        "GDS with an extra cell named pfe": (f"{name}.gds", lambda p: gds_edit(p, gds_extra_cell_pfe),
+                                             f"{name}.gds holds a cell named pfe"),
+        "GDS shape added": (f"{name}.gds", lambda p: gds_edit(p, gds_shape_added), "30/0: 1 polygons"),
+        "GDS label moved off its pin": (f"{name}.gds", lambda p: gds_edit(p, gds_label_moved),
+                                        "LEF pins without a GDS label"),
+        "view missing": (f"{name}_ff.lib", lambda p: p.unlink(), "no "),
+    }
 
 
 def run(signed, handoff, name):
@@ -97,6 +98,7 @@ def main():
     args = parser.parse_args()
     work = Path(args.work)
     failures = []
+    doctored = cases(args.name)
 
     status, line = run(args.signed, args.handoff, args.name)
     print(f"as written: exit {status}: {line[:160]}")
@@ -105,7 +107,7 @@ def main():
 
     # each doctored set in a folder of its own, the unchanged views linked, four checks at a time
     folders = {}
-    for case, (view, doctor, expected) in CASES.items():
+    for case, (view, doctor, expected) in doctored.items():
         folder = work / re.sub(r"\W+", "_", case)
         if folder.exists():
             shutil.rmtree(folder)
@@ -120,7 +122,7 @@ def main():
     with ThreadPoolExecutor(max_workers=4) as pool:
         results = dict(zip(folders, pool.map(lambda folder: run(args.signed, folder, args.name), folders.values())))
     for case, (status, line) in results.items():
-        expected = CASES[case][2]
+        expected = doctored[case][2]
         ok = status == 1 and line.startswith("handoff_check: FAIL") and expected in line
         print(f"{'fails as it should' if ok else 'NOT CAUGHT'}: {case}: exit {status}: {line[:200]}")
         if not ok:
@@ -129,7 +131,7 @@ def main():
     if failures:
         print(f"test_handoff_check: FAIL {len(failures)} cases: {', '.join(failures)}")
         return 1
-    print(f"test_handoff_check: PASS the views pass and {len(CASES)} doctored copies fail for their reasons")
+    print(f"test_handoff_check: PASS the views pass and {len(doctored)} doctored copies fail for their reasons")
     return 0
 
 
