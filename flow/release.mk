@@ -76,8 +76,8 @@ test-handoff-check: $(HANDOFF)/$(HANDOFF_NAME).gds
 
 # picture of the final layout for the documents, drawn without a display, at 0.3 um a pixel for
 # either variant
-$(BUILD)/layout.png: $(FINAL).ok flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) openroad -no_init -exit flow/picture.tcl \
+$(BUILD)/layout.png: $(FINAL).ok flow/picture.tcl flow/settings.tcl $(FLOW_SETTINGS)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) openroad -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture in $@"; exit 1; }
 
