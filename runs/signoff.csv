@@ -44,3 +44,18 @@ pfe_compact,setup_slack_ns,0.045538
 pfe_compact,synth_cells,35466
 pfe_compact,timed_endpoints,43510
 pfe_compact,wire_length_um,260248
+pfe_m128,bench_cycles_per_point,48
+pfe_m128,bench_output_points,3346
+pfe_m128,cell_area_um2,6916.2
+pfe_m128,core_area_um2,26905.6
+pfe_m128,die_area_um2,27626.4
+pfe_m128,excepted_endpoints,1298
+pfe_m128,exceptions,16
+pfe_m128,hold_slack_ns,0.007726
+pfe_m128,max_delays_ns,0.9
+pfe_m128,period_ns,0.909
+pfe_m128,power_mw,36.4327
+pfe_m128,setup_slack_ns,0.051683
+pfe_m128,synth_cells,35464
+pfe_m128,timed_endpoints,44486
+pfe_m128,wire_length_um,289144
