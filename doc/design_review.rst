@@ -562,3 +562,64 @@ Its outline arithmetic held: 13,591.1 um2 of synthesized cells and macros over 0
      - minor
      - Revision numbers count function changes and are shared; a change made to one macro only takes a number that the other never uses, and the interface's revision table says which macro carries it.
      - *Dapitan-PFE Interface*, section Block identity
+
+Release 1.7 plan
+================
+
+Release 1.7 adds ``pfe_m128``, a drop-in for ``pfe`` with each 256-word image bank built from two ``fakeram7_128x64`` halves split by depth, signed off at 1.1 GHz in ``pfe``'s outline and pin plan, with releases 1.5 and 1.6 kept buildable and signed off with their digests.
+The plan was read against the requirements, the locked limits, the memories' LEF and Liberty views, release 1.5's bank RTL, Makefile, constraints, floorplan script and plan output, the integration notes and run R18, and rows M1 to M5 and L1 to L4 give that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The Liberty view of each half carries the 256-word macro's 128.9 uW of leakage, so eight more macros add 1.031 mW to the models, and release 1.5's 35.717 mW becomes about 36.75 mW before any new logic, above the 36.6 mW bound. The shared write data and address also toggle the input pins of both halves.
+     - serious
+     - The derivative's bound is 37.6 mW, release 1.5's 36.6 mW plus the added leakage, and its logic share (``power_mw`` less the SRAM figures and the SRAM models) stays within 2% of release 1.5's 15.301 mW. The power breakdown splits the SRAM models into leakage, clock pin and input pins.
+     - the goals check of ``pfe_m128`` and the power breakdown (R19)
+   * - M2
+     - The 3% IR limit does not make a drop-in: the SoC takes up to 1.64% beside ``pfe``, so a derivative at 2.0% would pass alone and leave the SoC at 3.64% once swapped in.
+     - serious
+     - The derivative's locked limits hold it to 1.36% per rail, ``pfe``'s worst, and the integration notes give its drop beside ``pfe``'s.
+     - the ir check of ``pfe_m128`` (R19)
+   * - M3
+     - A second ``pfe_bank`` under ``rtl/`` would enter release 1.5's synthesis, which takes every ``rtl/*.sv``, and either stop it or change the netlist that both ``pfe`` and ``pfe_compact`` are held to.
+     - serious
+     - The derivative's bank is ``rtl_m128/pfe_bank.sv``, each configuration's sources come from its own design file, and ``make ci`` checks ``pfe``'s synthesized digest before anything is built on it.
+     - ``make synth-digest`` in ``make ci``, and the digest checks of both earlier macros (R19)
+   * - M4
+     - A second derivative with its own synthesis, lock, design, bench, coverage and mutants, flow, equivalence, directed test and early sign-off, run in series after the others, would take CI to about 1,400 to 1,500 s, past its 20-minute aim.
+     - serious
+     - The three macros run side by side in ``make ci``, three jobs at a time, each layout at four threads; the time is measured on a clean clone. The derivative's CI flow goes on to its final database and digest, since its layout takes a few minutes.
+     - the measured CI time (R19)
+   * - M5
+     - Two halves stacked with a pair of halos between them are 45.36 um tall, so the band between the rows falls from 56.28 um to about 49.6 um against the weight macro's 48.96 um with halos, and the script's 2.16 um steps leave between -1.4 and +1.8 um. Moving the weight macro east of the south row leaves about 45 um for a lane column that needs 48 um plus requantization and output.
+     - serious
+     - The specification's derivative section budgets height and channels before the trials. Abutted halves (43.2 um stacks) broke pin access at the seams, a mirrored stack overflowed the global route, and stacks of halves turned alike 2.16 um apart leave a 50.76 um band, in which the weight macro fits with 1.8 um to spare. The pins come from ``pfe``'s plan.
+     - the floorplan check of ``pfe_m128`` and the trials' table (R19)
+   * - L1
+     - The constraints derate the SRAMs by the cell name ``*/fakeram_256x64``, which matches nothing in the derivative, so the sixteen halves would be timed without the derate.
+     - minor
+     - ``constraints/pfe_m128_*.sdc`` derate ``fakeram7_128x64`` and ``fakeram7_64x256`` by name and stop when a name matches no library cell; a misspelt copy fails.
+     - ``make VARIANT=pfe_m128 test-sram-derate`` in ``make test-back-checks`` (R19)
+   * - L2
+     - Bank data reaches the depth test only through ``compare_word``, so the read select starts no loop path and the loop report would not show it.
+     - minor
+     - The loop report gives the bank read path apart, from each half's clock pin through the select to ``compare_word`` and to the gather registers, cell and wire apart.
+     - the derivative's loop report (R19)
+   * - L3
+     - Four sign-offs side by side at four threads each exceed the machine's 15 threads.
+     - minor
+     - ``make signoff`` runs the four at three threads each, and the run record gives each run's time.
+     - run record R19
+   * - L4
+     - The SoC balances the clock pin against ``pfe``'s insertion delay (202 to 221 ps at SS).
+     - minor
+     - The integration notes give the derivative's insertion delay and port arcs beside ``pfe``'s.
+     - *Dapitan-PFE Integration Notes*, section The derivative with 128-word memories

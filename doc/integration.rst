@@ -71,6 +71,76 @@ Its supply pins are its M9 straps, on release 1.5's pitch.
 The derivative's limits hold the block to 1.5% static drop per rail, so that the SoC keeps at least 1.5% of the 3% for its own grid and bumps; the block's own drop, fed over all its straps at 35.4 mW on the workload at TT, is 1.24% on VDD and on VSS (run record R18), which leaves the SoC up to 1.75%.
 
 
+The derivative with 128-word memories
+=====================================
+
+Release 1.7 adds ``pfe_m128``, a drop-in for ``pfe`` in an SoC whose memory set has ``fakeram7_128x64`` and no 256-word macro: release 1.5's function, ports, register map and ID (0x5046_0013), with each image bank in two 128-word halves, in ``pfe``'s outline and pin plan (*Dapitan-PFE Specification*, section Derivative with 128-word memories).
+It is signed off at 1.1 GHz only, by ``signoff/pfe_m128.toml``.
+``make VARIANT=pfe_m128 views handoff`` writes ``pfe_m128.gds``, ``pfe_m128.lef``, ``pfe_m128_ss.lib``, ``pfe_m128_ff.lib``, ``pfe_m128.v``, ``pfe_m128.spef``, ``pfe_m128_func.sdc`` and ``pfe_m128_shift.sdc`` into ``build/pfe_m128/handoff``, renamed from the signed-off views of module ``pfe`` and held to them but for the name by ``checks/handoff_check.py``, as for the compact derivative.
+
+The SoC swaps the macro without changing its floorplan.
+``checks/lef_pins.py`` holds ``pfe_m128.lef`` to release 1.3's reference under the new name: the same SIZE (191.97 x 143.91 um), the same 354 signal pins with the same names, layers and shapes, the same obstructions and the 18 x 18 um opening at the southwest corner.
+Each supply rail has the same 35 full-height M9 straps as ``pfe``; the grid's short M9 straps over the gaps between back-to-back banks follow the banks, and differ (two pieces on VDD and one on VSS in ``pfe``, two each in ``pfe_m128``), so the SoC's supply connections must land on the full-height straps.
+
+The block's own static drop at the workload's power is held to 1.36% per rail, ``pfe``'s worst, so the SoC keeps the 1.64% of the 3% that ``pfe`` at 1.2 GHz leaves it (run record R19 gives the derivative's drop beside ``pfe``'s).
+
+The clock pins and port arcs stay close to ``pfe``'s, so a top balanced to ``pfe`` stays balanced within a few picoseconds.
+The derivative's layout closed against 1.1 GHz, where ``pfe``'s closed against 1.2 GHz, so some output arcs are slower.
+Figures from the working build of release 1.7, whose digests equal run R19's: insertion from the clock report, port arcs from the timing models at the smallest input slew and a 10 fF load, worst of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure, ps
+     - ``pfe`` SS
+     - ``pfe_m128`` SS
+     - ``pfe`` FF
+     - ``pfe_m128`` FF
+   * - ``clk`` insertion, earliest to latest register
+     - 202 to 221
+     - 207 to 224
+     - 125 to 138
+     - 122 to 136
+   * - ``hclk`` insertion
+     - 130 to 137
+     - 129 to 137
+     - 79 to 85
+     - 78 to 85
+   * - ``s_axis_*`` input setup / hold
+     - 157.1 / 115.6
+     - 149.0 / 120.2
+     - 58.0 / 85.3
+     - 67.5 / 87.6
+   * - ``s_axis_tready`` clock to output
+     - 319.8
+     - 303.4
+     - 189.5
+     - 178.5
+   * - ``m_axis_tready`` setup / hold
+     - 72.4 / 113.3
+     - 125.9 / 113.5
+     - 29.0 / 79.2
+     - 59.9 / 75.9
+   * - ``m_axis_*`` clock to output
+     - 383.0
+     - 394.0
+     - 222.9
+     - 228.7
+   * - AHB-Lite inputs setup / hold
+     - 450.1 / 83.0
+     - 471.8 / 89.1
+     - 237.0 / 53.4
+     - 246.8 / 57.0
+   * - ``hrdata`` clock to output
+     - 289.2
+     - 304.7
+     - 160.6
+     - 169.6
+
+Every arc stays within the port budgets at 1.1 GHz (`Port budgets`_), which the sign-off of the derivative checks.
+
+
 Grades
 ======
 

@@ -442,6 +442,7 @@ A metal-only change of release 1.5 would read 0x14.
 
 Release 1.6 adds a second macro, ``pfe_compact``, laid out from release 1.5's synthesized netlist in a smaller outline and signed off at 1.1 GHz; release 1.5's ``pfe`` stays as it is.
 Both macros have the same function, ports and register map and read 0x5046_0013.
+Release 1.7 adds a third, ``pfe_m128``, with the image banks in 128-word memories, the same function, ports, register map and ID, cycle for cycle at the ports, in ``pfe``'s outline and pin plan.
 Revision numbers count changes of function and are shared by the two macros: a change of function made to one macro only takes a number that the other never uses, and the table below says which macro carries it.
 
 .. list-table::
@@ -467,7 +468,7 @@ Revision numbers count changes of function and are shared by the two macros: a c
    * - [3:0]
      - minor revision
      - 3
-     - release 1.3, built on all layers, and releases 1.4, 1.5 and 1.6 (both macros), its function laid out again
+     - release 1.3, built on all layers, and releases 1.4, 1.5, 1.6 and 1.7 (every macro), its function laid out again
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +498,9 @@ Revision numbers count changes of function and are shared by the two macros: a c
    * - 1.6
      - 0x5046_0013
      - a second macro, ``pfe_compact``, with release 1.5's function, ports and synthesized netlist in a 163.08 x 122.85 um outline, signed off at 1.1 GHz only; ``pfe`` is release 1.5's; the two are told apart by their names and digests (``flow/release_1_5.sha256``, ``flow/compact_1_6.sha256``), not by ID
+   * - 1.7
+     - 0x5046_0013
+     - a third macro, ``pfe_m128``, a drop-in for ``pfe``: release 1.5's function, ports and register map, each image bank in two 128-word memories, synthesized from its own sources and laid out in ``pfe``'s outline and pins, signed off at 1.1 GHz only; ``pfe`` and ``pfe_compact`` are releases 1.5's and 1.6's; told apart by name and digests (``flow/m128_1_7.sha256``), not by ID
 
 Weight memory window
 --------------------

@@ -941,3 +941,87 @@ Grid of the derivative
 
 The grid is release 1.5's: M1 and M2 rails, M8 straps at 10.8 um and M9 straps at 5.4 um, vias stacked through the signal layers, macro grids on M5 over the SRAM pins.
 The derivative's limits hold the block to 1.5% static drop per rail, leaving the SoC about what release 1.5 leaves it at 1.2 GHz (*Dapitan-PFE Integration Notes*, section Power of the derivative); the sign-off's drop of the derivative is in run record R18.
+
+Derivative with 128-word memories
+=================================
+
+Release 1.7 adds a third hard macro, ``pfe_m128``, for an SoC whose memory set has no 256-word by 64-bit macro but a 128-word one, ``fakeram7_128x64`` (*Dapitan-PFE Design Review*, section Release 1.7 plan).
+It is a drop-in for ``pfe``: the same function, ports, register map and ID (0x5046_0013), cycle for cycle at the ports, in the same outline with the same pins, so that the SoC swaps the macro without changing its own floorplan.
+It closes against 1.1 GHz (909 ps) in both modes with release 1.5's flow margins; the 1.2 GHz grade is not offered, and its flat setup at 833 ps is reported only.
+The derivative is synthesized from its own sources, which ``design_m128.json`` lists: release 1.5's ``rtl/`` with ``rtl/pfe_bank.sv`` replaced by ``rtl_m128/pfe_bank.sv``.
+Release 1.5's sources, synthesized netlist and layout, and the compact derivative's, stay byte for byte as their digest files record.
+``flow/settings_m128.tcl`` holds only what differs from release 1.5's settings, and ``make VARIANT=pfe_m128`` builds it in ``build/pfe_m128``.
+
+Split banks
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 8 38
+
+   * - Group
+     - Macro
+     - Size
+     - Count
+     - Use
+   * - image bank halves
+     - ``fakeram7_128x64``, 1RW
+     - 16.72 x 21.6 um
+     - 16
+     - two halves a bank, split by depth
+   * - weight memory
+     - ``fakeram7_64x256``, 1RW
+     - 33.25 x 46.8 um
+     - 1
+     - as release 1.5
+
+The 17 macros take 7,334.5 um2 (release 1.5: nine, 7,174.0 um2).
+A half has 138 signal pins on its west edge in R0, at a 0.144 um pitch over 19.9 um, with the same clock-to-output, pin energy and leakage figures as the 256-word macro.
+The kit ships no model of ``fakeram7_128x64``, so the project keeps its own.
+
+Address bit 7 (ring[6]) picks the half: the low half holds rings 0 to 63 and the high half rings 64 to 127.
+Each half has its own clock gate and chip enable, both on ``enable & ~address[7]`` or ``enable & address[7]``, so that only the addressed half is clocked and no scan-shift clock accesses an array.
+The halves share address bits 6:0, write enable and write data.
+The read select ``read_high`` loads address bit 7 on every access to the bank and picks the output of that half.
+Since each half holds its output between its own accesses, the bank holds its read data between accesses exactly as a 256-word memory does, and the bank array, binning and gather see one 50-bit bus a bank as in release 1.5.
+The select and its multiplexers are placed in the channel beside their stack (run record R19).
+``read_high`` has no clock gate (checks/free_clock_registers.txt).
+
+Height budget
+-------------
+
+Stacking two halves in a bank's place keeps release 1.5's arrangement: two rows of four banks along the south and north edges, in mirrored pairs with pin edges facing a channel, read data facing the band, the weight macro in the band between the rows with its pins east.
+
+- A half's outermost read pin (``rd_out[0]``) lies 0.048 um inside its edge, where an abutting half's M4 obstruction leaves less than the 0.072 um M4 spacing, so abutted halves (43.2 um stacks) left pin access faults at every seam (trial 1 of run record R19).
+- Macros stand on the site and row grid and on the M4 tracks, so with both halves turned alike the least gap is 2.16 um, the lowest common multiple of the 0.27 um row and the 0.048 um track. The gap is the two halves' halos, so no row is left in it. A stack is 2 x 21.6 + 2.16 = 45.36 um.
+- The south row runs from y = 1.08 to 46.44 um and the north row from 97.2 to 142.56 um, so the band is 50.76 um high. The weight macro with its halos needs 48.96 um, and stands at y = 47.52 to 94.32 um, 1.8 um below the north row's halo.
+- A mirrored stack, the outer half flipped so that pin-free ends meet, needs a 1.08 um gap to keep both halves on the tracks (44.28 um stacks), but it puts the outer half's read data at the die's edge, and its global route ended with more overflow than release 1.5's (trial 3).
+
+Channel budget
+--------------
+
+A channel serves two stacks, four halves of 138 pins each, so its width comes from the pin escapes rather than from the cells.
+The halves' M4 pins, at 0.144 um, leave two free tracks between pins, so every pin turns onto a vertical layer next to the edge.
+On M3 and M5 (0.036 and 0.048 um pitch, about 48 vertical tracks a micron) at half use, 138 escapes take 5.7 um beside each stack edge, 11.4 um for the two edges of a channel.
+The channel's cells, about 80 a bank (50 select multiplexers, the select register, two clock gates and the hold buffers on the memory inputs), take about 1.5 um more at 50% local density.
+The channel is therefore 12.96 um, 240 sites; with abutted stacks, 15.12 um channels left the same pin access faults as 12.96 um ones (trial 1).
+Of the long nets, a stack sends about 112 to the band (58 shared address, write-enable and data nets, 50 select outputs and four enables), 224 a channel against release 1.5's 220.
+The south row runs from the keep-out's halo at x = 19.116 um to 115.216 um and the north row from 1.08 to 97.18 um, leaving 74.7 um of core east of the south row.
+
+Pins, grid and timing of the drop-in
+------------------------------------
+
+The die is release 1.5's, 191.970 x 143.910 um, with the 18 x 18 um keep-out and its band open in the LEF.
+``flow/floorplan.py`` takes the pins from release 1.5's plan, shape for shape, rather than computing them again, and refuses a plan whose outline differs.
+The synthesized netlist with scan flops fills 6,418.1 um2, so the starting utilization with the macros is 51.1% (release 1.5: 50.5%), and the placement density stays 0.65.
+The grid is release 1.5's with the macro grid over all 17 macros; the limits hold the static drop to 1.36% per rail, release 1.5's worst, so that the SoC keeps its 1.64% (*Dapitan-PFE Integration Notes*, section The derivative with 128-word memories).
+The grid's short M9 straps over the gaps between back-to-back banks follow the banks, so they differ from release 1.5's, while the 35 full-height straps of each rail are alike.
+The constraints ``constraints/pfe_m128_*.sdc`` derate both memories by their own names and stop if a name matches no library cell.
+The bank read path reaches the depth test only through ``compare_word``, so it starts no loop path; the loop report gives it apart, from each half's clock pin through the select to ``compare_word`` and to the gather registers, as it gives the weight bus.
+
+Power of the drop-in
+--------------------
+
+The Liberty view of each half carries 128.9 uW of leakage, as the 256-word macro does, so the eight added halves add 1.031 mW to the models.
+The sign-off bounds ``power_mw`` at 37.6 mW, release 1.5's 36.6 mW plus that leakage, and the limits count 0.75 mW a half, 1.5 mW a bank as before.
+The logic share (``power_mw`` less the SRAM figures and the SRAM models) must stay within 2% of release 1.5's 15.301 mW; the power breakdown splits the SRAM models into leakage, clock pin and input pins, so that each difference from ``pfe`` has its cause (run record R19).

@@ -325,8 +325,8 @@ Each one was seen to fail on a bad input.
      - What it holds
      - Bad input that it failed on
    * - ``checks/check_floorplan.py``
-     - the outline (release 1.5's frozen one, or for ``pfe_compact`` a core at its target utilization within one site column or row and at 4:3 within half a row), starting utilization, keep-out, pin edges, macro orientation and channels, the 16 scan chains and their domains, routing layers
-     - eight doctored DEF files, run on both variants (``tests/test_check_floorplan.py``)
+     - the outline (release 1.5's frozen one, also ``pfe_m128``'s, or for ``pfe_compact`` a core at its target utilization within one site column or row and at 4:3 within half a row), starting utilization, keep-out, pin edges, macro orientation and channels, for ``pfe_m128`` both halves of each bank stacked 2.16 um apart with one orientation, the 16 scan chains and their domains, routing layers
+     - eight doctored DEF files, run on the three variants, and for ``pfe_m128`` a half lifted off its stack (``tests/test_check_floorplan.py``)
    * - ``checks/scan_shift.py``
      - a pattern shifted through every chain of the final netlist comes out after the chain length
      - a netlist with one chain cut, and one with a scan enable pin tied to another input
@@ -334,7 +334,7 @@ Each one was seen to fail on a bad input.
      - no control output is unknown after both resets in a four-state netlist simulation, run at each grade's compute clock (``--period-ps 909`` and ``--period-ps 833``, both in ``make signoff``'s back-checks)
      - a netlist with ``rst_n`` left open
    * - ``checks/loop_report.tcl``
-     - setup at SS and hold at FF into the two one-cycle loops and the weight bus (from the weight macro's clock pin to the lane groups since release 1.5), from each start class (the loop register, its clear or control, its data), with cell and wire delay apart, at each grade (``SDC_GRADE`` 1g1 and 1g2, ``build/pfe/loop_report_1g1.txt`` and ``loop_report_1g2.txt``; 1g1 alone for ``pfe_compact``)
+     - setup at SS and hold at FF into the two one-cycle loops and the weight bus (from the weight macro's clock pin to the lane groups since release 1.5), from each start class (the loop register, its clear or control, its data), with cell and wire delay apart, at each grade (``SDC_GRADE`` 1g1 and 1g2, ``build/pfe/loop_report_1g1.txt`` and ``loop_report_1g2.txt``; 1g1 alone for the derivatives), and for ``pfe_m128`` the bank read path from each half's clock pin through the read select to ``compare_word`` and to the gather registers
      - a missing database, and a start pattern that matches no register
    * - ``checks/clock_report.tcl``
      - skew and insertion delay of each clock, for gated and free branches apart (at the flow's grade, since the tree is one for both), and the flops behind a clock gate by unit, with every free flop named in ``checks/free_clock_registers.txt``
@@ -354,8 +354,8 @@ Each one was seen to fail on a bad input.
    * - ``checks/revision_eco.py``
      - ID read from the final netlist gives 0x50460013 as built and 0x504600EC with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the trial's netlist gives 0x50460014
      - a claim of revision 0x12 for the final netlist, a netlist with one revision tie removed, and a claim of 0x13 for the trial's netlist
-   * - release digests (``flow/back.mk``, ``flow/compact.mk``)
-     - the rebuilt synthesized netlist, final DEF and netlist of release 1.5 match ``flow/release_1_5.sha256``, and the derivative's input netlist and final DEF and netlist match ``flow/compact_1_6.sha256``
+   * - release digests (``flow/back.mk``, ``flow/compact.mk``, ``make synth-digest``)
+     - the rebuilt synthesized netlist, final DEF and netlist of release 1.5 match ``flow/release_1_5.sha256`` (the synthesized netlist first in ``make ci``), the compact derivative's input netlist and final DEF and netlist match ``flow/compact_1_6.sha256``, and ``pfe_m128``'s synthesized netlist, final DEF and netlist match ``flow/m128_1_7.sha256``
      - a final DEF with one spare moved
    * - patch step (``flow/eco_patch.py``)
      - each source patch of a metal change applies exactly (no fuzz, offset or reject) to a fresh copy of the release's sources
@@ -376,14 +376,20 @@ Each one was seen to fail on a bad input.
      - every port alike in the LEF, both timing models and the four SDC files (both modes at both grades), the LEF read back by OpenROAD's reader with the stock technology LEF without a message about a layer and with its obstructions open exactly in the square below M8, each SDC clean on the final netlist at SS and FF, and each model within 3 ps of the flat routed timing under the functional constraints of each grade (*Dapitan-PFE Integration Notes*, section Checks of the views)
      - eleven doctored copies of the views (``tests/test_views_check.py``), four of them in the LEF's obstructions
    * - ``checks/lef_pins.py``
-     - the hand-off LEF's SIZE, pin shapes and obstructions equal release 1.3's, kept in ``checks/release_1_3_lef_pins.txt``, so either release fits the SoC's floorplan; a copy with other whitespace and number formats and the shapes in another order passes
-     - a pin moved, a pin missing, an extra pin, the SIZE one row taller, an obstruction lowered by 0.5 um, a LEF without its MACRO, SIZE or OBS, a line it cannot parse in a pin and in the obstructions, a LEF cut short, and a missing LEF or reference (``tests/test_lef_pins.py``, in ``make ci``)
+     - the hand-off LEF's SIZE, pin shapes and obstructions equal release 1.3's, kept in ``checks/release_1_3_lef_pins.txt``, so either release fits the SoC's floorplan; a copy with other whitespace and number formats and the shapes in another order passes. ``pfe_m128.lef`` is held to the same reference under its own name (``--name``), with each rail's full-height M9 straps compared and the grid's short pieces only counted
+     - a pin moved, a pin missing, an extra pin, the SIZE one row taller, an obstruction lowered by 0.5 um, a LEF without its MACRO, SIZE or OBS, a line it cannot parse in a pin and in the obstructions, a LEF cut short, a full-height VDD strap removed, and a missing LEF or reference (``tests/test_lef_pins.py``, in ``make ci`` and for each LEF in ``make test-back-checks``)
    * - ``checks/handoff_check.py``
-     - ``pfe_compact``'s renamed hand-off views equal the signed-off views of module ``pfe`` but for the name: each text view (netlist, LEF, both Liberty files, SPEF, both SDC files) byte for byte with the new name mapped back, declaring the new name and not ``pfe``; the GDS with no cell named ``pfe``, one top named ``pfe_compact``, the same other cells, an empty XOR of the tops on every layer and the same labels cell by cell; every LEF pin shape with its GDS pin shape and label, and no GDS pin or label that the LEF lacks
-     - eleven doctored copies: the LEF's MACRO left as ``pfe``, a LEF pin moved, the Liberty cell left as ``pfe``, a netlist instance changed, a SPEF capacitance changed, an SDC line dropped, the GDS top still named ``pfe``, an extra GDS cell named ``pfe``, a GDS shape added, a GDS label moved off its pin, a view missing (``tests/test_handoff_check.py``, in ``make test-back-checks``)
+     - each derivative's renamed hand-off views (``pfe_compact``, ``pfe_m128``) equal the signed-off views of module ``pfe`` but for the name: each text view (netlist, LEF, both Liberty files, SPEF, both SDC files) byte for byte with the new name mapped back, declaring the new name and not ``pfe``; the GDS with no cell named ``pfe``, one top named ``pfe_compact``, the same other cells, an empty XOR of the tops on every layer and the same labels cell by cell; every LEF pin shape with its GDS pin shape and label, and no GDS pin or label that the LEF lacks
+     - eleven doctored copies: the LEF's MACRO left as ``pfe``, a LEF pin moved, the Liberty cell left as ``pfe``, a netlist instance changed, a SPEF capacitance changed, an SDC line dropped, the GDS top still named ``pfe``, an extra GDS cell named ``pfe``, a GDS shape added, a GDS label moved off its pin, a view missing (``tests/test_handoff_check.py``, for both derivatives in ``make test-back-checks``)
    * - ``checks/power_breakdown.py``
-     - the sign-off's per-instance power of each grade by unit and class, with that grade's SRAM figures added, summing to power_mw within 1% (``make power-breakdown``, in ``make signoff``)
-     - a line short of a column, a word for a number, a total that is not the sum of its parts, a changed header, the requantizer's lines removed, no instance, the weight macro removed, no table, no power_mw, and the 1.1 GHz run read with the 1.2 GHz figures (``tests/test_power_breakdown.py``, in ``make test-back-checks``)
+     - the sign-off's per-instance power of each configuration by unit and class, with its SRAM figures added, summing to power_mw within 1%, and the SRAM models split into leakage, clock pin, input pins and switching by ``checks/sram_power.tcl`` (a second timing session with the clock pin's energy alone, whose first pass must equal the run's table), within 0.5% of the table for each memory (``make power-breakdown``, in ``make signoff``)
+     - a line short of a column, a word for a number, a total that is not the sum of its parts, a changed header, the requantizer's lines removed, no instance, the weight macro removed, no table, no power_mw, the 1.1 GHz run read with the 1.2 GHz figures, a split 2% off the table and a split with a word for a number (``tests/test_power_breakdown.py``, in ``make test-back-checks``)
+   * - ``tests/test_bank_split.py``
+     - ``pfe_m128``'s bank array, in RTL and on its own synthesized netlist, reads back every word of both halves of every bank, alternating halves on back-to-back accesses, right after a write to the other half, and holds its data on idle cycles, against the testbench's reference
+     - the read select inverted and the read select not registered, each caught by data mismatches (``make test-bank-split``, in ``make ci``)
+   * - ``pfe_m128``'s constraints
+     - both memories are derated by their own cell names, and a name that matches no library cell stops the constraints
+     - a copy that names ``fakeram7_128x46`` (``make VARIANT=pfe_m128 test-sram-derate``, in ``make test-back-checks``)
 
 The spare flops (``spare_*``) have their clock pins on a tie cell until an ECO wires them.
 The clock report leaves them out of its counts, and the views check accepts the timer's warning on unclocked register pins only when every pin it names belongs to a spare.

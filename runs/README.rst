@@ -179,3 +179,12 @@ in the file named in its first column.
      - first routes 4 edges 1 track over the adjusted capacity, none after repair, none over the physical
      - 0 markers
      - 6,885 um2 cells, 20,034 um2 die
+   * - ``r19_release`` (trials 1 to 4 in it)
+     - 6a3f866
+     - release 1.7: ``pfe_m128`` at 1.1 GHz, each image bank in two 128-word memories, in ``pfe``'s outline and pins (36.43 mW); ``pfe`` and ``pfe_compact`` as releases 1.5 and 1.6
+     - +51.7 ps (``pfe_m128``); the others as R17 and R18
+     - 0
+     - +7.7 ps
+     - 0 edges over the adjusted capacity, before and after repair
+     - 0 markers
+     - 6,916 um2 cells, 27,626 um2 die
