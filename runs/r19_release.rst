@@ -357,8 +357,8 @@ Stage times of the clean run (``build/*/times.txt``):
    DRC draws of the derivative: 652 to 818 s each at three threads
    CI: .ci/run on a clean clone of 2aa9ae2 (empty HOME, idle machine) passed in 673 s (R18: 970 s),
        the three macros side by side, digests of all three reproduced; an earlier attempt stopped at
-       494 s when the disk filled (old build folders, since removed), and one on 6a3f866's
-       predecessor failed at the trial's synthesis, which lacked the SRAM list (fixed in da6dc8c)
+       494 s when the disk filled (old build folders, since removed), and one on aeac654
+       failed at the trial's synthesis, which lacked the SRAM list (fixed in da6dc8c)
 
 Every sign-off tool ran under the sign-off's own time-outs, scaled by ``patience = 2``; no check
 reached one (every check passed, and each run's longest, the mutants, ended by 2,705 s).
