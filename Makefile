@@ -35,7 +35,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KEEPOUT_BAND := $(BUILD)/keepout_band
 
 .PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
-  ci-release ci-compact ci-m128 ci-release-1-5 synth-digest test-bank-split clean FORCE
+  ci-release ci-compact ci-m128 ci-release-1-5 synth-digest test-bank-split proof-csr-copy clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -153,6 +153,24 @@ $(BANK_SPLIT)/pfe_bank_array.v: $(BANK_SPLIT_RTL) tools/synth.tcl constraints/pf
 test-bank-split: $(BANK_SPLIT)/pfe_bank_array.v
 	python3 tests/test_bank_split.py --design design_m128.json --netlist $< --models $(CELL_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BANK_SPLIT)/run
+
+# SHIFT and MASK change only where CTRL.enable was 0 in the two hclk cycles before, proved on the
+# fabric registers with free inputs; the clear at the fabric reset's first edge is its bad input
+PROOFS := build/proofs
+
+proof-csr-copy:
+	@rm -rf $(PROOFS)/csr_copy && mkdir -p $(PROOFS)/csr_copy/bad
+	REGS_RTL=rtl sby -f --prefix $(PROOFS)/csr_copy/run checks/proofs/csr_copy.sby prove cover > $(PROOFS)/csr_copy/run.log 2>&1 || \
+	  { tail -20 $(PROOFS)/csr_copy/run.log; exit 1; }
+	grep -c 'DONE (PASS, rc=0)' $(PROOFS)/csr_copy/run.log | grep -qx 2 || \
+	  { echo "proof-csr-copy: FAIL prove or cover did not pass, log $(PROOFS)/csr_copy/run.log"; exit 1; }
+	grep -c 'reached cover statement' $(PROOFS)/csr_copy/run.log | grep -qx 2 || \
+	  { echo "proof-csr-copy: FAIL a cover was not reached, log $(PROOFS)/csr_copy/run.log"; exit 1; }
+	sed 's/assign csr_reset = csr_reset_delay\[1\];/assign csr_reset = rst;/' rtl/pfe_ahb_regs.sv > $(PROOFS)/csr_copy/bad/pfe_ahb_regs.sv
+	! cmp -s rtl/pfe_ahb_regs.sv $(PROOFS)/csr_copy/bad/pfe_ahb_regs.sv
+	! REGS_RTL=$(PROOFS)/csr_copy/bad sby -f --prefix $(PROOFS)/csr_copy/bad/run checks/proofs/csr_copy.sby bmc > $(PROOFS)/csr_copy/bad.log 2>&1
+	grep -q 'failed assertion csr_copy' $(PROOFS)/csr_copy/bad.log
+	@echo "proof-csr-copy: PASS proved on the RTL, both covers reached, and the clear at the reset's first edge fails"
 
 # continuous integration
 # Release 1.5's synthesized netlist is held to its digest before anything is built on it. Then the

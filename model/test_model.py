@@ -249,7 +249,7 @@ def test_jump_fixes_the_tail():
 # register map
 
 def test_id_reads_release_1_2():
-    assert Registers().transfer(False, ID) == (OKAY, 0x50460013)
+    assert Registers().transfer(False, ID) == (OKAY, 0x50460014)
 
 
 def test_other_sizes_are_refused():

@@ -99,6 +99,8 @@ module pfe_ahb_regs (
   logic        shift_clk;
   logic        mask_enable;
   logic        mask_clk;
+  logic [1:0]  csr_reset_delay;
+  logic        csr_reset;
   logic        quiet;
   logic        weight_allowed;
   logic        csr_allowed;
@@ -354,10 +356,20 @@ module pfe_ahb_regs (
     end
   end
 
-  // SHIFT and MASK run on gated clocks, which tick only in reset and on a write. The reset is
+  // SHIFT and MASK are cleared by the fabric reset two hclk cycles after it clears CTRL.enable.
+  // The compute side copies them only on an edge at which it still sees the enable high, which is
+  // at most 0.9 ns plus two clk cycles after CTRL.enable falls, so no copy is taken while they change.
+  // A write reaches them only while the engine is disabled and idle.
+  always_ff @(posedge hclk) begin
+    csr_reset_delay <= {csr_reset_delay[0], rst};
+  end
+
+  assign csr_reset = csr_reset_delay[1];
+
+  // SHIFT and MASK run on gated clocks, which tick only in their reset and on a write. The reset is
   // part of the enables, so synthesis can't infer these gates.
-  assign shift_enable = rst || write_shift;
-  assign mask_enable = rst || write_mask;
+  assign shift_enable = csr_reset || write_shift;
+  assign mask_enable = csr_reset || write_mask;
 
   pfe_clock_gate u_shift_gate (
     .clk_in(hclk),
@@ -374,7 +386,7 @@ module pfe_ahb_regs (
   );
 
   always_ff @(posedge shift_clk) begin
-    if (rst) begin
+    if (csr_reset) begin
       csr_range_shift <= 4'd0;
       csr_intensity_shift <= 4'd0;
       csr_requant_shift <= 5'd0;
@@ -387,7 +399,7 @@ module pfe_ahb_regs (
   end
 
   always_ff @(posedge mask_clk) begin
-    if (rst) begin
+    if (csr_reset) begin
       csr_return_mask <= 4'hf;
     end
     else begin

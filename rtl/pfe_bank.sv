@@ -10,6 +10,13 @@ module pfe_bank (
 );
 
   logic bank_clock;
+  logic access;
+  logic access_write;
+
+  // the chip enable and write enable are held at 0 while scan_en is 1, and the gate opens only on
+  // the enable or in scan, so that no scan-shift clock accesses the array
+  assign access = enable & ~scan_en;
+  assign access_write = write_enable & ~scan_en;
 
   pfe_clock_gate u_clock_gate (
     .clk_in      (clk),
@@ -18,11 +25,10 @@ module pfe_bank (
     .clk_out     (bank_clock)
   );
 
-  // the chip enable follows the gate enable so that a scan-shift clock never accesses the array
   fakeram_256x64 u_ram (
     .clk     (bank_clock),
-    .ce_in   (enable),
-    .we_in   (write_enable),
+    .ce_in   (access),
+    .we_in   (access_write),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)

@@ -215,6 +215,8 @@ module pfe_point_in (
     end
   end
 
-  assign point_idle = (count == 2'd0) & ~base_event & ~head_event & ~flush_event;
+  // The input is idle only with its port closed: ready is registered, so the port can take a
+  // transfer in the cycle after run falls, and a flush started then would run ahead of that point.
+  assign point_idle = (count == 2'd0) & ~base_event & ~head_event & ~flush_event & ~s_axis_tready;
 
 endmodule

@@ -1,5 +1,5 @@
 module pfe_revision #(
-  parameter logic [7:0] REVISION = 8'h13
+  parameter logic [7:0] REVISION = 8'h14
 ) (
   output logic [7:0] revision
 );

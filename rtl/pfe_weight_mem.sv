@@ -16,6 +16,8 @@ module pfe_weight_mem (
 
     logic         macro_ce;
     logic         macro_we;
+    logic         access;
+    logic         access_write;
     logic [5:0]   macro_addr;
     logic         macro_clk;
     logic [255:0] macro_rdata;
@@ -24,6 +26,11 @@ module pfe_weight_mem (
     assign macro_ce = host_sel ? host_ce : weight_ce;
     assign macro_we = host_sel && host_we;
     assign macro_addr = host_sel ? host_addr : weight_addr;
+
+    // the chip enable and write enable are held at 0 while scan_en is 1, so that no scan-shift
+    // clock accesses the macro and its contents last through an in-system scan test
+    assign access = macro_ce & ~scan_en;
+    assign access_write = macro_we & ~scan_en;
 
     pfe_clock_gate u_macro_gate (
         .clk_in      (clk),
@@ -35,10 +42,10 @@ module pfe_weight_mem (
     fakeram7_64x256 u_macro (
         .rd_out  (macro_rdata),
         .addr_in (macro_addr),
-        .we_in   (macro_we),
+        .we_in   (access_write),
         .wd_in   (host_wdata),
         .clk     (macro_clk),
-        .ce_in   (macro_ce)
+        .ce_in   (access)
     );
 
     assign host_rdata = macro_rdata;

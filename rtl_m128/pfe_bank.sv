@@ -14,12 +14,21 @@ module pfe_bank (
   logic       low_clock;
   logic       high_clock;
   logic       read_high;
+  logic       low_access;
+  logic       high_access;
+  logic       access_write;
   logic [63:0] low_data;
   logic [63:0] high_data;
 
   // the address's top bit picks the half
   assign low_enable = enable & ~address[7];
   assign high_enable = enable & address[7];
+
+  // each chip enable and the write enable are held at 0 while scan_en is 1, and each gate opens only
+  // on its enable or in scan, so that no scan-shift clock accesses an array
+  assign low_access = low_enable & ~scan_en;
+  assign high_access = high_enable & ~scan_en;
+  assign access_write = write_enable & ~scan_en;
 
   pfe_clock_gate u_low_gate (
     .clk_in      (clk),
@@ -35,11 +44,10 @@ module pfe_bank (
     .clk_out     (high_clock)
   );
 
-  // each chip enable follows its gate enable so that a scan-shift clock never accesses an array
   fakeram7_128x64 u_low (
     .clk     (low_clock),
-    .ce_in   (low_enable),
-    .we_in   (write_enable),
+    .ce_in   (low_access),
+    .we_in   (access_write),
     .addr_in (address[6:0]),
     .wd_in   (write_data),
     .rd_out  (low_data)
@@ -47,8 +55,8 @@ module pfe_bank (
 
   fakeram7_128x64 u_high (
     .clk     (high_clock),
-    .ce_in   (high_enable),
-    .we_in   (write_enable),
+    .ce_in   (high_access),
+    .we_in   (access_write),
     .addr_in (address[6:0]),
     .wd_in   (write_data),
     .rd_out  (high_data)

@@ -127,4 +127,4 @@ reason = "the compute side holds the response still while ack is 1, and the fabr
 scheme = "qualified"
 from = ["u_ahb_regs.csr_range_shift", "u_ahb_regs.csr_intensity_shift", "u_ahb_regs.csr_requant_shift", "u_ahb_regs.csr_return_mask"]
 to = ["u_engine.range_shift", "u_engine.intensity_shift", "u_engine.requant_shift", "u_engine.return_mask"]
-reason = "the fabric refuses writes to SHIFT and MASK unless the engine is disabled and idle, and the engine copies them as it leaves IDLE on the synchronized enable"
+reason = "the engine copies SHIFT and MASK only at an edge at which it still sees the synchronized enable high; the fabric refuses writes to them unless the engine is disabled and idle, and its reset clears them two hclk cycles after CTRL.enable, later than any such edge (checks/proofs/csr_copy.sby)"

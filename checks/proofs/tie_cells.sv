@@ -1,0 +1,8 @@
+// behavioural models of the kit's tie cells in the ID register, for the proofs
+module TIEHIx1_ASAP7_75t_L (output H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (output L);
+  assign L = 1'b0;
+endmodule
