@@ -2,7 +2,7 @@
 # included by flow/back.mk
 
 VIEWS := $(BUILD)/views
-REVISION := 0x13
+REVISION := 0x14
 
 # what differs between the variants: the grades that judge the layout, the clock tree's grade, and
 # the views' modes
@@ -249,7 +249,8 @@ grade-report: $(FINAL).ok flow/report_grade.tcl
 	  > $(BUILD)/report_1g2_$$corner.log 2>&1 || { tail -20 $(BUILD)/report_1g2_$$corner.log; exit 1; }; done
 	@grep '^report_grade:' $(BUILD)/report_1g2.txt
 
-# every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a cell and
+# every check above must fail on a bad input: a cut chain, a scan flop held out of shift, a macro's
+# chip enable taken ahead of its scan gating, a macro of an unknown cell, no macro at all, a cell and
 # shapes in the keep-out or its band, a grid whose rows reach the band, a blockage that meets the
 # grid, a low Vt limit, an open reset, a wrong revision, a missing revision tie, a database without
 # its parasitics, a clock gate bypassed, a loop pattern that matches nothing, a missing database,
@@ -266,6 +267,8 @@ test-back-checks: $(FINAL).ok $(VIEWS)/pfe_func.sdc $(KEEPOUT_BAND).tcl
 	sed '0,/\.SE([^)]*)/s//.SE(hsel)/' $(FINAL).v > $(BAD)/shift_held.v
 	! python3 checks/scan_shift.py --netlist $(BAD)/shift_held.v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BAD)/shift_held
+	python3 tests/test_scan_shift.py --netlist $(FINAL).v --models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --simulator "$(NETLIST_SIM)" --work $(BAD)/macro_enable
 	python3 tests/test_keepout.py --gds $(FINAL).gds --def $(FINAL).def --band $(KEEPOUT_BAND).json --work $(BAD)/keepout
 	rm -rf $(BAD)/band_rows && mkdir -p $(BAD)/band_rows/flow
 	cp flow/*.tcl $(BAD)/band_rows/flow/
