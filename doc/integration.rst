@@ -38,7 +38,7 @@ The slack of ``rst_n`` at SS is 539 ps flat and 703 ps in the model at 0.9 ns, a
 The compact derivative
 ======================
 
-Release 1.6 adds a second hard macro, ``pfe_compact``, for an SoC that runs the compute clock at 1.1 GHz and has less room: release 1.5's function, ports, register map and ID (0x5046_0013), laid out from release 1.5's synthesized netlist in a smaller outline (*Dapitan-PFE Specification*, section Compact derivative).
+Release 1.6 adds a second hard macro, ``pfe_compact``, for an SoC that runs the compute clock at 1.1 GHz and has less room: ``pfe``'s function, ports, register map and ID, laid out from ``pfe``'s synthesized netlist in a smaller outline (*Dapitan-PFE Specification*, section Compact derivative).
 It is signed off at 1.1 GHz only, by ``signoff/pfe_compact.toml``; the 1.2 GHz grade is not offered for it.
 ``make VARIANT=pfe_compact views handoff`` writes its views into ``build/pfe_compact/handoff``, named for the macro so that an SoC library can hold it beside ``pfe``.
 
@@ -74,7 +74,7 @@ The derivative's limits hold the block to 1.5% static drop per rail, so that the
 The derivative with 128-word memories
 =====================================
 
-Release 1.7 adds ``pfe_m128``, a drop-in for ``pfe`` in an SoC whose memory set has ``fakeram7_128x64`` and no 256-word macro: release 1.5's function, ports, register map and ID (0x5046_0013), with each image bank in two 128-word halves, in ``pfe``'s outline and pin plan (*Dapitan-PFE Specification*, section Derivative with 128-word memories).
+Release 1.7 adds ``pfe_m128``, a drop-in for ``pfe`` in an SoC whose memory set has ``fakeram7_128x64`` and no 256-word macro: ``pfe``'s function, ports, register map and ID, with each image bank in two 128-word halves, in ``pfe``'s outline and pin plan (*Dapitan-PFE Specification*, section Derivative with 128-word memories).
 It is signed off at 1.1 GHz only, by ``signoff/pfe_m128.toml``.
 ``make VARIANT=pfe_m128 views handoff`` writes ``pfe_m128.gds``, ``pfe_m128.lef``, ``pfe_m128_ss.lib``, ``pfe_m128_ff.lib``, ``pfe_m128.v``, ``pfe_m128.spef``, ``pfe_m128_func.sdc`` and ``pfe_m128_shift.sdc`` into ``build/pfe_m128/handoff``, renamed from the signed-off views of module ``pfe`` and held to them but for the name by ``checks/handoff_check.py``, as for the compact derivative.
 
@@ -499,12 +499,12 @@ Revision ties
 =============
 
 Each bit of the revision field of ID (*Dapitan-PFE Interface*, section Block identity) has a high and a low tie, ``u_ahb_regs.u_revision.bitI_tie_hi`` and ``u_ahb_regs.u_revision.bitI_tie_lo``, of which only one drives a load.
-Releases 1.3, 1.4 and 1.5 read revision 0x13, so bits 0, 1 and 4 use their high ties and the other bits their low ties.
+Release 1.8 reads revision 0x14, so bits 2 and 4 use their high ties and the other bits their low ties.
 The spare stage places the open tie on a site that abuts the driving one, in the same row or in the row above or below, and fixes both with dont_touch.
 Where no such site is free, the legalizer moves the open tie to the nearest free site: in run R17 bit 3's open tie lies in the row above, 0.378 um to the side of its driving tie, and the other seven abut theirs.
 A metal change sets a bit by moving its net from one tie to the other.
 The stage stops when any of the 16 ties is missing or when a bit has not exactly one tie that drives a load.
-The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460013 and 0x504600EC.
+The revision check reads ID from the final netlist as built and after every bit's net is moved to the other tie, and expects 0x50460014 and 0x504600EB.
 
 Using a spare in an ECO
 =======================
@@ -656,5 +656,6 @@ Test
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``: 15 on ``clk`` with 669 or 670 flops each, and chain 15 on ``hclk`` with 359 flops.
 In scan shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz, and ``test_mode`` passes each reset port straight to its domain.
 In the functional mode both pins must be held at 0.
+No SRAM macro is accessed in scan shift, so the weights stay in place through it, but a capture cycle can write a weight word.
 The kit's scan flop has only an inverted output, so each chain inverts the shifted data once for every inversion on its path, and the pattern generator must trace the chains in ``pfe.v``.
 The four flops with an asynchronous clear in the reset synchronizers are not scanned.

@@ -214,14 +214,16 @@ Clocks and resets
 =================
 
 ``clk`` and ``hclk`` are asynchronous to each other, and both must run while either reset is low.
+Either clock can stop while both resets are high.
+Its domain holds its state, and a weight commit, weight read or counter read waits until ``clk`` runs again.
 ``rst_n`` and ``hresetn`` can be asserted and released at any time, and each must stay low for at least 25 ns.
 The derivation of that figure is given in *Dapitan-PFE Specification*, section Minimum reset length.
 A reset takes effect inside the block within four cycles of its own clock after the port falls, and ends on the fourth edge after the port rises.
 
 No port accepts a transfer while the logic behind it is in reset.
-While the compute domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and a weight or counter access gets ERROR.
+While the compute domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and a weight access or counter read gets ERROR.
 A point accepted between the fall of ``rst_n`` and the internal reset is lost, and a point whose beats are partly sent is cut short without ``m_axis_tlast``.
-While the fabric domain is in reset, ``hreadyout`` is 1 and the subordinate takes no transfer, with the one exception described under `First cycle after a reset`_.
+While the fabric domain is in reset, ``hreadyout`` is 1 and the subordinate takes no transfer, with the exception described under `First cycles after a reset`_.
 After power-up the subordinate can start as if it held a transfer. It drops that state within four cycles of the internal reset, and ``hreadyout`` is 1 from then on.
 The control and status registers stay accessible while only the compute domain is in reset.
 
@@ -234,10 +236,10 @@ The control and status registers stay accessible while only the compute domain i
      - Ports of the other domain
    * - ``rst_n``
      - Both stream ports close. ``s_axis_tready`` stays 0 until the 256-cycle initial clear has ended and the engine has reached RUN. The counters read 0 afterwards.
-     - STATUS shows the compute domain in reset. A pending or new weight or counter access ends with ERROR. CTRL, SHIFT and MASK keep their values, so an enabled block resumes on its own after the initial clear, with the weights it held.
+     - STATUS shows the compute domain in reset. A pending or new weight access or counter read ends with ERROR. CTRL, SHIFT and MASK keep their values, so an enabled block resumes on its own after the initial clear, with the weights it held.
    * - ``hresetn``
      - CTRL, SHIFT and MASK return to their reset values. A transfer in progress is abandoned.
-     - The cleared enable disables the engine. The port closes, and the points already accepted leave with the shifts and mask copied at the last enable. The stream ports then stay idle until the host enables the block again.
+     - The cleared enable disables the engine as a write of 0 does (see `Register map`_). The points that the port takes until it closes are binned or dropped with the shifts and mask that the engine copied last, and the window is then flushed. An enable that the reset meets leaves the copies given in *Dapitan-PFE Specification*, section Clocks. The stream ports then stay idle until the host enables the block again.
 
 
 Point input
@@ -267,7 +269,8 @@ Point input
 A transfer takes place at a ``clk`` edge at which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
 The source must hold ``s_axis_tvalid``, ``s_axis_tdata`` and ``s_axis_tlast`` stable from the cycle it raises ``s_axis_tvalid`` until the transfer.
 ``s_axis_tready`` does not depend on ``s_axis_tvalid`` in the same cycle and can rise or fall without a transfer.
-It is 0 in reset, during the initial clear, outside RUN, during a window flush, and while binning holds a point at the port (a bank conflict, or a point ahead of a full window).
+It is 0 in reset, during the initial clear, outside RUN, during a window flush, while binning holds a point at the port (a bank conflict, or a point ahead of a full window), or for one cycle behind the point that opens an empty window.
+It is registered, so it rises and falls one cycle after the engine enters and leaves RUN.
 
 A point with range 0, or with a tag whose bit is 0 in the return mask copied at enable, is dropped and counted as masked.
 A point for a closed pair, or with a column behind the window's tail (a distance of 32768 or more modulo 65536), is dropped and counted as late.
@@ -330,7 +333,7 @@ A transfer is an address phase at an ``hclk`` edge with ``hsel`` = 1, ``htrans[1
 Only aligned 32-bit word transfers are supported.
 A transfer with ``hsize`` other than 3'b010 gets ERROR and changes nothing.
 A word transfer with ``haddr[1:0]`` other than 0 gets ERROR and changes nothing too (from revision 1.2, ID 0x5046_0012).
-This holds at every address, the weight window included, in every state, and for a transfer held from the first cycle after a fabric reset (see `First cycle after a reset`_).
+This holds at every address, the weight window included, in every state, and for a transfer held through the end of a fabric reset (see `First cycles after a reset`_).
 Revision 1.1 does not decode ``haddr[1:0]`` and serves an unaligned word transfer at the aligned word.
 OKAY is given after zero or more wait states, during which ``hreadyout`` is 0 and ``hresp`` is 0.
 ERROR takes two cycles, the first with ``hresp`` = 1 and ``hreadyout`` = 0 and the second with ``hresp`` = 1 and ``hreadyout`` = 1.
@@ -400,7 +403,7 @@ Register map
    * - 0x020
      - ID
      - RO
-     - 0x5046_0013
+     - 0x5046_0014
      - [7:0] revision, [31:16] part number
      - none, write ignored with OKAY
    * - 0x024 to 0x7FC
@@ -418,9 +421,15 @@ Register map
 
 Bits not listed read 0 and are ignored on write.
 STATUS.idle is 1 when the engine is in IDLE with the initial clear done, STATUS.running is 1 in RUN, and STATUS.compute-in-reset is 1 while the compute domain is in reset.
-These fields pass through synchronizers and lag the compute domain by up to three ``hclk`` cycles, so their value in the first three cycles after a fabric reset is not defined.
+STATUS.running and STATUS.compute-in-reset lag the compute domain by up to three ``hclk`` cycles.
+STATUS.idle also reads 0 in a read whose address phase falls on the edge that ends the data phase of a write changing CTRL.enable and in the seven cycles after it, and after a fabric reset up to the eleventh ``hclk`` edge after ``hresetn`` rises.
+This keeps SHIFT, MASK and weight accesses out while the engine may still be copying the registers or leaving IDLE.
 A counter read returns the count at the cycle in which the compute domain samples the request.
+
 Writing CTRL.enable to 0 closes the point input, drains the points in flight and the window, and then STATUS.idle returns to 1.
+The port takes no transfer after the fifth ``clk`` edge that follows the end of the write, or the fifth ``clk`` edge that follows the fourth ``hclk`` edge after ``hresetn`` falls, unless the engine is in LOAD when it sees the enable at 0.
+Every point taken until then is binned or dropped in the window that the drain flushes.
+An engine in LOAD finishes the table load first and then opens the port for one cycle before it drains, or stays in RUN if it sees the enable at 1 again by then (*Dapitan-PFE Specification*, section Engine control).
 
 Block identity
 --------------
@@ -428,22 +437,25 @@ Block identity
 ID reads the same value at any time, whatever the state of the compute domain.
 Its part number is fixed in the RTL and the base layers.
 Its revision is ``{major, minor}``, four bits each.
-Releases 1.3, 1.4 and 1.5 read 0x13. Earlier releases read their own revision, as the table below gives.
+Every macro of release 1.8 reads 0x14. Earlier releases read their own revision, as the table below gives.
 Each revision bit comes from one of two tie cells, one of each value, placed side by side in the layout.
 A later revision that changes only metal moves the bit's connection to the other tie, so software can tell it from the base release.
 
 The revision counts changes of function, not layouts.
 Release 1.4 is release 1.3's function (the same RTL, model and testbench), laid out again on every layer and closed at 1.2 GHz.
-Software finds the same block, so ID stays 0x5046_0013.
+Software finds the same block, so release 1.4 reads 0x5046_0013, as release 1.3 does.
 The two layouts are told apart by the digests of their final DEF and netlist, release 1.3's in ``runs/r15_release.rst`` and release 1.4's in ``runs/r16_release.rst``, not by a register.
 Release 1.5 keeps that function cycle for cycle at the ports and recovers power inside: registers of idle units sit behind clock gates and the weight macro's capture stage is gone, with the weight address presented one cycle later so that no port sees a change.
-Its ID stays 0x5046_0013 for the same reason, and its digests are in ``flow/release_1_5.sha256``.
-A metal-only change of release 1.5 would read 0x14.
+It reads 0x5046_0013 for the same reason, and its digests are in ``flow/release_1_5.sha256``.
 
 Release 1.6 adds a second macro, ``pfe_compact``, laid out from release 1.5's synthesized netlist in a smaller outline and signed off at 1.1 GHz; release 1.5's ``pfe`` stays as it is.
-Both macros have the same function, ports and register map and read 0x5046_0013.
+Both macros have the same function, ports and register map, and in release 1.6 both read 0x5046_0013.
 Release 1.7 adds a third, ``pfe_m128``, with the image banks in 128-word memories, the same function, ports, register map and ID, cycle for cycle at the ports, in ``pfe``'s outline and pin plan.
-Revision numbers count changes of function and are shared by the two macros: a change of function made to one macro only takes a number that the other never uses, and the table below says which macro carries it.
+Revision numbers count changes of function and are shared by the macros: a change of function made to one macro only takes a number that the others never use, and the table below says which macro carries it.
+
+Release 1.8 changes the function of every macro on all layers, ``pfe`` at both grades, ``pfe_compact`` and ``pfe_m128``, as the table below gives.
+Their digests are in ``flow/release_1_8.sha256``, ``flow/compact_1_8.sha256`` and ``flow/m128_1_8.sha256``.
+A metal-only change of release 1.8 would read 0x15.
 
 .. list-table::
    :header-rows: 1
@@ -467,8 +479,8 @@ Revision numbers count changes of function and are shared by the two macros: a c
      - base layers of release 1
    * - [3:0]
      - minor revision
-     - 3
-     - release 1.3, built on all layers, and releases 1.4, 1.5, 1.6 and 1.7 (every macro), its function laid out again
+     - 4
+     - release 1.8, built on all layers, every macro
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +513,9 @@ Revision numbers count changes of function and are shared by the two macros: a c
    * - 1.7
      - 0x5046_0013
      - a third macro, ``pfe_m128``, a drop-in for ``pfe``: release 1.5's function, ports and register map, each image bank in two 128-word memories, synthesized from its own sources and laid out in ``pfe``'s outline and pins, signed off at 1.1 GHz only; ``pfe`` and ``pfe_compact`` are releases 1.5's and 1.6's; told apart by name and digests (``flow/m128_1_7.sha256``), not by ID
+   * - 1.8
+     - 0x5046_0014
+     - all layers, every macro: a point taken as the drain starts is handled in the drained window, no macro is accessed in scan shift, and a fabric reset clears SHIFT and MASK after CTRL.enable
 
 Weight memory window
 --------------------
@@ -541,27 +556,28 @@ Requests that meet
      - ERROR, and nothing changes.
    * - SHIFT or MASK write while CTRL.enable = 1 or STATUS.idle = 0
      - ERROR, and nothing changes.
-   * - SHIFT or MASK write after a short enable pulse, while STATUS.idle still reads 1
-     - The write completes, and the new value takes effect at the next enable. The run started by the pulse keeps the values it copied.
+   * - SHIFT or MASK write after a short enable pulse
+     - ERROR until the run started by the pulse has drained and STATUS.idle reads 1. A write after that completes, and the new value takes effect at the next enable.
    * - CTRL.enable written to 1 right after a weight commit
      - The engine loads the committed word, because the commit held the bus until the word was written.
    * - Frame end carried by a dropped point
      - The window is flushed as for any frame end.
    * - Enable cleared mid-frame
-     - Points in flight finish and the window is flushed as for a frame end. Points not yet accepted wait at the port.
+     - Every point that the port takes until it closes is binned or dropped, and the window is then flushed as for a frame end. Points not yet accepted wait at the port.
    * - Counter read while running
      - Served, with the count sampled by the compute domain.
 
 
-First cycle after a reset
--------------------------
+First cycles after a reset
+--------------------------
 
 After ``rst_n`` rises, the point input stays closed through the 256-cycle initial clear and until the engine reaches RUN, so a point offered in the first cycle waits at the port.
 A counter read gets ERROR while STATUS still shows the compute domain in reset, and is served afterwards.
 A weight access gets ERROR until STATUS.idle reads 1, which follows the end of the initial clear.
 
-After ``hresetn`` rises, a transfer whose address phase falls in the first cycle, while the internal reset is still active, is captured and held with wait states.
-It is decided once the internal reset ends by the rules of any other transfer, so an aligned write to CTRL in that cycle takes effect.
+After ``hresetn`` rises, a transfer whose address phase falls in the first four ``hclk`` cycles, while the internal reset is still active, is captured and held with wait states.
+It is decided once the internal reset ends by the rules of any other transfer, so an aligned write to CTRL held this way takes effect.
+A SHIFT or MASK write or a weight access held this way gets ERROR, because STATUS.idle reads 0 then.
 The manager must drive IDLE transfers while ``hresetn`` is low.
 
 Resets during host operations
@@ -587,4 +603,4 @@ Resets during host operations
      - The transfer is abandoned.
      - ERROR. The counters restart from 0.
 
-After either reset, a new host operation waits with wait states until both halves of the transfer between the clocks are idle.
+After either reset, a weight commit, weight read or counter read waits with wait states until both halves of the transfer between the clocks are idle.

@@ -71,7 +71,11 @@ Host operations cross through one four-phase handshake with a level request from
 The fabric holds the request fields (operation, word address and the 256-bit staging data) stable while the request is high, and the compute side samples them when its synchronized request rises.
 The compute side holds the response (error flag and 256-bit data) while the acknowledge is high.
 The enable bit crosses through ``pfe_sync_bit``.
-The shifts and return mask cross as static values, which the compute side copies only when it sees the enable rise, because the fabric refuses writes to them unless the engine is disabled and idle.
+The shifts and return mask cross as static values, which the compute side copies as the engine leaves IDLE, at an edge at which it still sees the enable high.
+Nothing changes them while such a copy can be taken.
+A write reaches them only while the engine is disabled and idle.
+The fabric reset clears them two ``hclk`` cycles (5 ns) after it clears CTRL.enable, and the last edge at which the compute side can still see the enable comes at most the crossing's maximum delay and two ``clk`` cycles after CTRL.enable falls (2.72 ns at 1.1 GHz).
+A fabric reset that meets an enable therefore leaves the copies of the values written before that enable, if the compute side saw the enable, or the previous copies, if it did not, and a run started by that enable drains with them.
 
 Resets
 ------
@@ -104,10 +108,10 @@ After its own reset, a side starts (fabric) or answers (compute) a handshake onl
      - Other domain
    * - ``rst_n``
      - The engine returns to IDLE. Points in flight are lost, including a point whose beats are partly sent. Counters are cleared, and all bank words are cleared in the 256 cycles after release. The weight memory keeps its contents, except that a word being committed can hold its old or its new value.
-     - Registers keep their values. A weight or counter access that is pending or arrives during the reset ends with ERROR. Because ``CTRL.enable`` is unchanged, an enabled engine starts again once the initial clear is done.
+     - Registers keep their values. A weight access or counter read that is pending or arrives during the reset ends with ERROR. Because ``CTRL.enable`` is unchanged, an enabled engine starts again once the initial clear is done.
    * - ``hresetn``
-     - CTRL, SHIFT and MASK return to their reset values. A pending access is abandoned. The staging register has no reset and keeps its data.
-     - The cleared enable makes the engine drain as for a disable. Points in flight finish with the shifts and mask copied at the last enable. A weight commit in progress either writes its word with the intact staging data or leaves it unchanged.
+     - CTRL returns to its reset value at the first edge of the internal reset, and SHIFT and MASK two cycles later. A pending access is abandoned. The staging register has no reset and keeps its data.
+     - The cleared enable makes the engine drain as for a disable. Points in flight finish with the shifts and mask that the engine copied last (`Clocks`_ gives the copies after an enable that the reset meets). A weight commit in progress either writes its word with the intact staging data or leaves it unchanged.
 
 The port-level view of these outcomes is given in *Dapitan-PFE Interface*, section Clocks and resets.
 
@@ -166,7 +170,7 @@ Modes
      - 1
      - 1
      - both 10 ns
-     - reset synchronizers bypassed, clock gates open
+     - reset synchronizers bypassed, clock gates open, no macro accessed
 
 Clock gating
 ------------
@@ -260,6 +264,9 @@ Memories
      - 24x64 INT8 weights, 64 biases, 64 scales
 
 Each macro stands behind a wrapper (``pfe_bank``, ``pfe_weight_mem``) that holds its clock gate.
+Each wrapper holds the macro's chip enable and write enable at 0 while ``scan_en`` is 1, because every clock gate is open in scan shift and the enables come from scan flops.
+No scan-shift clock therefore accesses an array, and the weight memory keeps its contents through scan shift.
+A capture cycle (``scan_en`` at 0) runs the functional logic from the shifted state and can still write a weight word.
 All pins of a macro lie on one edge, the west edge in R0 and the east edge in MY.
 The kit has no simulation model of ``fakeram7_64x256``, so the project keeps its own with the kit's pins.
 Both macro views are typical only, so their timing carries a 10% derate at SS and FF, and any figure resting on them is an estimate.
@@ -376,7 +383,7 @@ The trial synthesis gave 42,010 cells at 909 ps (flat, with every register kept)
 Binning pipeline
 ================
 
-Binning is a fixed pipeline that accepts one point per cycle.
+Binning is a fixed pipeline that accepts one point per cycle, except for one cycle behind the point that opens an empty window.
 A point passes through the following stages in order.
 
 Cycle 0 is the cycle in which a point sits in the port register and is accepted into binning.
@@ -448,7 +455,8 @@ Column distances d = (column - tail) mod 65536 are classed as follows.
 
 The window is empty after a reset, an enable, a frame end and a disable.
 The first binned point into an empty window sets the tail to its column with bit 0 cleared, and the head to its column.
-An accepted point beyond the head moves the head to its column.
+A binned or ahead point beyond the head moves the head to its column.
+A masked or late point never moves it.
 The pair of columns 2q and 2q + 1 closes once the head has passed its odd column by two, that is once head - (2q + 1) >= 2 in window distance.
 A point for a closed pair is late.
 
@@ -456,6 +464,7 @@ Gather starts on a closed pair q only once pair q + 1 is also closed and all wri
 Pair q is cleared only after pair q + 1 has been gathered, because that gather reads column 2q + 1 as a left neighbor.
 A pair that held no pixel retires without gather or clear.
 The tail advances past each pair that has been cleared or retired.
+While no pair holds a pixel, the tail moves next to the head in one step, so a point ahead waits only for the gather and clear of the pairs that hold pixels, whatever its distance.
 
 Gather treats every neighbor whose column lies outside tail to tail + 31 at the time of its read as missing, whatever the bank returns.
 This covers the case of an empty pair that has retired while its successor still needs it as left neighbor, whose words may already be reused.
@@ -507,7 +516,7 @@ Gather latency
 --------------
 
 Cycles below are counted as in `Binning pipeline`_, from the cycle 0 of a point, in which it leaves the port register for its bank read.
-A point reaches cycle 0 no earlier than the cycle after its transfer is accepted and the cycle after the point ahead of it left the port.
+A point reaches cycle 0 no earlier than the cycle after its transfer is accepted and the cycle after the point ahead of it left the port, and, behind a point that opened an empty window, no earlier than the second cycle after that point left the port.
 It is held at the port in every cycle in which the point that reached cycle 0 three cycles earlier uses the same bank, whether or not that point writes its word, so a bank conflict holds a point for one to three cycles.
 A point beyond the head moves the head at the end of its own cycle 0, never while it is held.
 A point ahead of the window moves the head at the end of the first cycle in which it is the oldest point at the port.
@@ -594,9 +603,12 @@ The engine runs in the compute domain through four states.
    * - RUN
      - The port may accept. Goes to DRAIN once the synchronized enable is 0.
    * - DRAIN
-     - Port closed. Points in flight finish, the window is flushed as for a frame end, and the lane array, requantization and output buffer empty. Then goes to IDLE.
+     - The port stays open in the first cycle, since its ready is registered, and is closed afterwards. Every point that the port has taken, one taken in that first cycle included, is binned or dropped before the window is flushed as for a frame end, because the flush starts only once the point input is idle with its port closed. The lane array, requantization and output buffer then empty, and the engine goes to IDLE.
 
 An enable seen again during DRAIN takes effect once IDLE is reached.
+A disable that comes while the engine is in LOAD lets the table load finish, and the engine then spends one cycle in RUN and drains, so the port is open for one cycle.
+A 0 that is undone before LOAD ends, as the synchronized enable shows it, is never seen, and the run goes on with its copies.
+Nothing can change in between, because SHIFT, MASK and weight accesses get ERROR while STATUS.idle reads 0.
 Counter reads are served in any state.
 A weight read or write that reaches the engine outside IDLE is answered with the error flag set.
 
@@ -900,7 +912,7 @@ Compact derivative
 ==================
 
 Release 1.6 adds a second hard macro, ``pfe_compact``, for an SoC that runs the compute clock at 1.1 GHz and has less room (*Dapitan-PFE Design Review*, section Release 1.6 plan).
-It has release 1.5's function, ports, register map and ID (0x5046_0013), and it is laid out from release 1.5's synthesized netlist, whose digest both digest files record, so no RTL, model or testbench changes and the synthesis stamp, which the 1.2 GHz constraints feed, stays as it is.
+It has ``pfe``'s function, ports, register map and ID, and it is laid out from ``pfe``'s synthesized netlist, whose digest both digest files record, so no RTL, model or testbench changes and the synthesis stamp, which the 1.2 GHz constraints feed, stays as it is.
 The derivative closes against 1.1 GHz (909 ps) in both modes with release 1.5's flow margins; the 1.2 GHz grade is not offered for it.
 The flow and sign-off work on module ``pfe`` in ``build/pfe_compact``, and the hand-off views name the macro ``pfe_compact`` (section Hand-off views of the derivative).
 ``flow/settings_compact.tcl`` holds only what differs from release 1.5's settings, and ``make VARIANT=pfe_compact`` builds it; release 1.5's build, both grades, keeps its digests and its floorplan output byte for byte.
@@ -946,7 +958,7 @@ Derivative with 128-word memories
 =================================
 
 Release 1.7 adds a third hard macro, ``pfe_m128``, for an SoC whose memory set has no 256-word by 64-bit macro but a 128-word one, ``fakeram7_128x64`` (*Dapitan-PFE Design Review*, section Release 1.7 plan).
-It is a drop-in for ``pfe``: the same function, ports, register map and ID (0x5046_0013), cycle for cycle at the ports, in the same outline with the same pins, so that the SoC swaps the macro without changing its own floorplan.
+It is a drop-in for ``pfe``: the same function, ports, register map and ID, cycle for cycle at the ports, in the same outline with the same pins, so that the SoC swaps the macro without changing its own floorplan.
 It closes against 1.1 GHz (909 ps) in both modes with release 1.5's flow margins; the 1.2 GHz grade is not offered, and its flat setup at 833 ps is reported only.
 The derivative is synthesized from its own sources, which ``design_m128.json`` lists: release 1.5's ``rtl/`` with ``rtl/pfe_bank.sv`` replaced by ``rtl_m128/pfe_bank.sv``.
 Release 1.5's sources, synthesized netlist and layout, and the compact derivative's, stay byte for byte as their digest files record.
@@ -980,7 +992,7 @@ A half has 138 signal pins on its west edge in R0, at a 0.144 um pitch over 19.9
 The kit ships no model of ``fakeram7_128x64``, so the project keeps its own.
 
 Address bit 7 (ring[6]) picks the half: the low half holds rings 0 to 63 and the high half rings 64 to 127.
-Each half has its own clock gate and chip enable, both on ``enable & ~address[7]`` or ``enable & address[7]``, so that only the addressed half is clocked and no scan-shift clock accesses an array.
+Each half has its own clock gate on ``enable & ~address[7]`` or ``enable & address[7]``, so that only the addressed half is clocked, and its chip enable is the same signal held at 0 in scan shift (section Memories).
 The halves share address bits 6:0, write enable and write data.
 The read select ``read_high`` loads address bit 7 on every access to the bank and picks the output of that half.
 Since each half holds its output between its own accesses, the bank holds its read data between accesses exactly as a 256-word memory does, and the bank array, binning and gather see one 50-bit bus a bank as in release 1.5.
