@@ -1,8 +1,8 @@
 include tools/tools.mk
 
-# VARIANT names the macro that a build makes: pfe (release 1.5, both grades), pfe_compact, the
-# compact derivative at 1.1 GHz, laid out from release 1.5's synthesized netlist with the settings
-# and outline of its own (flow/compact.mk), or pfe_m128, the derivative with 128-word image memories,
+# VARIANT names the macro that a build makes: pfe (both grades), pfe_compact, the compact
+# derivative at 1.1 GHz, laid out from pfe's synthesized netlist with the settings and outline of
+# its own (flow/compact.mk), or pfe_m128, the derivative with 128-word image memories,
 # synthesized from its own sources and laid out in pfe's outline and pin plan (flow/m128.mk)
 VARIANT ?= pfe
 ifeq ($(VARIANT),pfe_compact)
@@ -35,7 +35,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KEEPOUT_BAND := $(BUILD)/keepout_band
 
 .PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
-  ci-release ci-compact ci-m128 ci-release-1-5 synth-digest test-bank-split proof-csr-copy clean FORCE
+  ci-release ci-compact ci-m128 ci-pfe synth-digest test-bank-split proof-csr-copy clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -54,8 +54,7 @@ define timed
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 endef
 
-# synthesis, of release 1.5 and of pfe_m128: the compact derivative takes release 1.5's netlist
-# (flow/compact.mk)
+# synthesis, of pfe and of pfe_m128: the compact derivative takes pfe's netlist (flow/compact.mk)
 ifneq ($(VARIANT),pfe_compact)
 $(BUILD)/1_synth.sha: $(RTL) tools/synth.tcl $(SDC_FILE) FORCE
 	$(call content,$@,$(RTL) tools/synth.tcl $(SDC_FILE),$(SYNTH) $(SYNTH_EFFORT) $(SRAM_MACROS))
@@ -173,8 +172,8 @@ proof-csr-copy:
 	@echo "proof-csr-copy: PASS proved on the RTL, both covers reached, and the clear at the reset's first edge fails"
 
 # continuous integration
-# Release 1.5's synthesized netlist is held to its digest before anything is built on it. Then the
-# three macros run side by side, three jobs at a time. Release 1.5 is built through its placement,
+# pfe's synthesized netlist is held to its digest before anything is built on it. Then the three
+# macros run side by side, three jobs at a time. pfe is built through its placement,
 # with its floorplan, scan, equivalence and early sign-off checks, and on to its final database, held
 # to the release's digest. Its views are read back, the keep-out, the router's rule check and the ID
 # register are checked, and the metal-change tooling runs a trial change on the final database, with
@@ -183,13 +182,13 @@ proof-csr-copy:
 # sign-off of its own sources, the split banks' directed test, its own synthesis and the same
 # layout checks, and its final database is held to its digest.
 ci: synth-digest
-	$(MAKE) --no-print-directory -j 3 ci-release-1-5 ci-compact ci-m128
+	$(MAKE) --no-print-directory -j 3 ci-pfe ci-compact ci-m128
 
 synth-digest: $(NETLIST)
 	grep ' 1_synth.v$$' $(RELEASE_DIGEST) | (cd $(BUILD) && sha256sum --check --strict)
 	$(MAKE) --no-print-directory $(BUILD)/floorplan_plan.tcl
 
-ci-release-1-5: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
+ci-pfe: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
 
 ci-compact: synth-digest
 	$(MAKE) --no-print-directory VARIANT=pfe_compact ci-flow test-check-floorplan equiv early final

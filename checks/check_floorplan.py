@@ -247,7 +247,7 @@ def main():
     die = placed["die"]
     width, height = die[2] - die[0], die[3] - die[1]
 
-    # outline, and the starting utilization that it gives: the frozen outline of release 1.5, or a
+    # outline, and the starting utilization that it gives: the frozen outline of pfe, or a
     # derivative's core at its target utilization and aspect ratio, to within one site and one row
     margin = settings["core_margin"]
     utilization = start_utilization(start, cells)

@@ -5,7 +5,7 @@ include tools/sim.mk
 SHIFT_SDC ?= constraints/pfe_shift_1g2.sdc
 BACK_COMMON := flow/corners.tcl $(FLOW_SETTINGS) $(SHIFT_SDC)
 FINAL := $(BUILD)/6_final
-RELEASE_DIGEST ?= flow/release_1_5.sha256
+RELEASE_DIGEST ?= flow/release_1_8.sha256
 REPAIR_BUILD ?= build/pfe_eco
 
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell

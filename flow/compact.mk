@@ -1,15 +1,15 @@
-# the compact derivative, pfe_compact: release 1.5's synthesized netlist laid out in an outline of its
-# own and closed at 1.1 GHz, included by the Makefile when VARIANT is pfe_compact
+# the compact derivative, pfe_compact: pfe's synthesized netlist laid out in an outline of its own and
+# closed at 1.1 GHz, included by the Makefile when VARIANT is pfe_compact
 
 BUILD := build/pfe_compact
 FLOW_SETTINGS := flow/settings_compact.tcl
 SDC_FILE := constraints/pfe_func.sdc
 SHIFT_SDC := constraints/pfe_shift.sdc
 SIGNOFF_CONFIG := signoff/pfe_compact.toml
-RELEASE_DIGEST := flow/compact_1_6.sha256
+RELEASE_DIGEST := flow/compact_1_8.sha256
 SOURCE_BUILD := build/pfe
 
-# Release 1.5's synthesized netlist, built there and held to its digest, is the derivative's input.
+# pfe's synthesized netlist, built there and held to its digest, is the derivative's input.
 # It is copied only when its content differs, so the stages after it run again only then.
 $(BUILD)/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory VARIANT=pfe $(SOURCE_BUILD)/1_synth.v

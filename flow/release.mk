@@ -62,7 +62,7 @@ ifneq ($(VARIANT),pfe)
 handoff: $(HANDOFF)/$(HANDOFF_NAME).gds
 else
 handoff:
-	@echo "handoff: release 1.5's views are named pfe, as signed off"
+	@echo "handoff: pfe's views are named pfe, as signed off"
 endif
 
 handoff-check: $(HANDOFF)/$(HANDOFF_NAME).gds
@@ -91,7 +91,7 @@ picture: $(BUILD)/layout.png $(BUILD)/layout_keepout.png
 
 # Sign-off rebuilds whatever is out of date, from synthesis to the GDS and views, then runs the
 # project's layout checks and the whole sign-off. Every part runs before any result counts. From
-# release 1.5's build (VARIANT pfe) it takes the derivatives too: the three layouts are built first,
+# pfe's build (VARIANT pfe) it takes the derivatives too: the three layouts are built first,
 # then each one's checks, and the four sign-offs run side by side.
 ifeq ($(VARIANT),pfe)
 signoff: final views picture check-floorplan
@@ -109,7 +109,7 @@ signoff: final views handoff picture check-floorplan
 endif
 
 # The configurations judge their builds side by side, each in a folder of its own, so that none waits
-# an hour for another: release 1.5 at both grades and the derivatives from release 1.5's build, a
+# an hour for another: pfe at both grades and the derivatives from pfe's build, a
 # derivative alone from its own. Four runs of three threads stay within the machine's 15.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS := 3
@@ -217,8 +217,8 @@ views-check: $(VIEW_FILES)
 	  --pnr "$(PNR)" --tech-lef $(TECH_LEF) > $(BUILD)/views_check.log 2>&1; status=$$?; \
 	  grep -h '^views_check:' $(BUILD)/views_check.log && exit $$status; echo "views_check: FAIL no result, log $(BUILD)/views_check.log"; exit 1
 
-# the hand-off LEF's outline, pins and obstructions against a reference: release 1.3's for release
-# 1.5, so that either layout fits the SoC, and for pfe_m128, a drop-in, under its own name; the
+# the hand-off LEF's outline, pins and obstructions against a reference: release 1.3's for pfe, so
+# that every release fits the SoC, and for pfe_m128, a drop-in, under its own name; the
 # compact derivative's own, taken from its first signed-off hand-off LEF, for pfe_compact
 ifeq ($(VARIANT),pfe)
 LEF_PINS_REF := checks/release_1_3_lef_pins.txt

@@ -2,7 +2,7 @@ include = "signoff/pfe_compact.limits.toml"
 design = "design.json"
 patience = 2
 
-# The derivative's own build: release 1.5's synthesized netlist, held to its digest, laid out in the
+# The derivative's own build: pfe's synthesized netlist, held to its digest, laid out in the
 # compact outline and closed at 1.1 GHz.
 [files]
 synth = "build/pfe_compact/1_synth.v"

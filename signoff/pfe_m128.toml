@@ -2,7 +2,7 @@ include = "signoff/pfe_m128.limits.toml"
 design = "design_m128.json"
 patience = 2
 
-# The derivative's own build: release 1.5's function with each image bank in two 128-word memories,
+# The derivative's own build: pfe's function with each image bank in two 128-word memories,
 # synthesized from its own sources and laid out in pfe's outline and pin plan at 1.1 GHz. The outline
 # goal comes with the limits.
 [files]
