@@ -35,7 +35,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KEEPOUT_BAND := $(BUILD)/keepout_band
 
 .PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
-  ci-release ci-compact ci-m128 ci-pfe synth-digest test-bank-split proof-csr-copy clean FORCE
+  ci-release ci-compact ci-m128 ci-pfe synth-digest test-bank-split proof-csr-copy test-drain-race clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -153,6 +153,29 @@ test-bank-split: $(BANK_SPLIT)/pfe_bank_array.v
 	python3 tests/test_bank_split.py --design design_m128.json --netlist $< --models $(CELL_MODELS) \
 	  --simulator "$(NETLIST_SIM)" --work $(BANK_SPLIT)/run
 
+# the bench's drain race runs on the RTL of pfe and of pfe_m128, and on pfe's RTL with the point
+# input's idle term as release 1.7 had it, where both runs must fail
+DRAIN_RACE_WORK := build/drain_race
+DRAIN_RACE_ARGS = --bench tb/pfe_tb.sv --cases tests/cases --models $(CELL_MODELS) \
+  --sim-models $(sort $(wildcard sim/*.v)) --simulator "$(NETLIST_SIM)" --runs tests/drain_race.runs
+design_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+test-drain-race:
+	python3 checks/bench_runs.py --design design.json --rtl $(call design_rtl,design.json) $(DRAIN_RACE_ARGS) \
+	  --work $(DRAIN_RACE_WORK)/pfe
+	python3 checks/bench_runs.py --design design_m128.json --rtl $(call design_rtl,design_m128.json) $(DRAIN_RACE_ARGS) \
+	  --work $(DRAIN_RACE_WORK)/pfe_m128
+	@rm -rf $(DRAIN_RACE_WORK)/bad && mkdir -p $(DRAIN_RACE_WORK)/bad
+	sed 's/ & ~s_axis_tready;$$/;/' rtl/pfe_point_in.sv > $(DRAIN_RACE_WORK)/bad/pfe_point_in.sv
+	! cmp -s rtl/pfe_point_in.sv $(DRAIN_RACE_WORK)/bad/pfe_point_in.sv
+	! python3 checks/bench_runs.py --design design.json \
+	  --rtl $(filter-out rtl/pfe_point_in.sv,$(call design_rtl,design.json)) $(DRAIN_RACE_WORK)/bad/pfe_point_in.sv \
+	  $(DRAIN_RACE_ARGS) --work $(DRAIN_RACE_WORK)/bad > $(DRAIN_RACE_WORK)/bad.log 2>&1
+	grep '^bench_runs: FAIL 2 of 2 runs' $(DRAIN_RACE_WORK)/bad.log
+	grep -q '^ERROR at .*late points every other cycle, .*late counter: read 018' $(DRAIN_RACE_WORK)/bad/run_1.log
+	grep -q '^ERROR at .*late points every other cycle, .*late counter: read 018' $(DRAIN_RACE_WORK)/bad/run_2.log
+	@echo "test-drain-race: PASS on both RTLs, FAIL on the release 1.7 input"
+
 # SHIFT and MASK change only where CTRL.enable was 0 in the two hclk cycles before, proved on the
 # fabric registers with free inputs; the clear at the fabric reset's first edge is its bad input
 PROOFS := build/proofs
@@ -188,7 +211,7 @@ synth-digest: $(NETLIST)
 	grep ' 1_synth.v$$' $(RELEASE_DIGEST) | (cd $(BUILD) && sha256sum --check --strict)
 	$(MAKE) --no-print-directory $(BUILD)/floorplan_plan.tcl
 
-ci-pfe: model-test signoff-rtl ci-flow test-check-floorplan equiv early ci-release
+ci-pfe: model-test test-drain-race proof-csr-copy signoff-rtl ci-flow test-check-floorplan equiv early ci-release
 
 ci-compact: synth-digest
 	$(MAKE) --no-print-directory VARIANT=pfe_compact ci-flow test-check-floorplan equiv early final

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Runs a testbench on RTL once for each plusarg line of a design file's bench, with the first clock's
-period added as the sign-off adds it, and passes only when every run exits 0 and prints BENCH PASS."""
+"""Runs a testbench on RTL once for each plusarg line of a design file's bench, or of a run list, with
+the first clock's period added as the sign-off adds it, and passes only when every run exits 0 and
+prints BENCH PASS."""
 
 import argparse
 import json
@@ -17,14 +18,34 @@ from gate_sim import CheckError, write_cell_shims  # noqa: E402
 KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_S?L)\b")
 
 
-def bench_lines(design_path, only):
+def listed_runs(path):
+    """Plusarg lines of a run list, one run a line, with # comments and blank lines between them."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"no run list {path}")
+    lines = []
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        text = text.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split()
+        if not words[0].startswith("+test=") or not all(word.startswith("+") for word in words):
+            raise CheckError(f"{path} line {number} is not a run: {text}")
+        lines.append(text)
+    if not lines:
+        raise CheckError(f"no runs in {path}")
+    return lines
+
+
+def bench_lines(design_path, only, runs=None):
     design = json.loads(Path(design_path).read_text())
     period = design["clocks"][0]["period_ns"]
-    lines = [f"{line} +period_ns={period}" for line in design["bench"]["plusargs"]]
+    plusargs = listed_runs(runs) if runs else design["bench"]["plusargs"]
+    lines = [f"{line} +period_ns={period}" for line in plusargs]
     if only:
         lines = [line for line in lines if line.split()[0] == f"+test={only}"]
     if not lines:
-        raise CheckError(f"no bench run{' +test=' + only if only else ''} in {design_path}")
+        raise CheckError(f"no bench run{' +test=' + only if only else ''} in {runs or design_path}")
     return design["bench"]["top"], lines
 
 
@@ -53,7 +74,8 @@ def main():
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--sim-models", nargs="+", required=True, help="models of the clock gate and the macros")
     parser.add_argument("--simulator", required=True, help="command that takes -f FILES and --top TOP")
-    parser.add_argument("--only", help="run only this test's line")
+    parser.add_argument("--only", help="run only this test's lines")
+    parser.add_argument("--runs", help="run list to take the plusarg lines from, in place of the design file's bench")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -63,7 +85,7 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         if not Path(args.cases).is_dir():
             raise CheckError(f"no case folder {args.cases}")
-        top, lines = bench_lines(args.design, args.only)
+        top, lines = bench_lines(args.design, args.only, args.runs)
         files = file_list(args, work)
         cases = Path(args.cases).resolve()
         for number, line in enumerate(lines, 1):

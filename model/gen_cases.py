@@ -47,6 +47,7 @@ ACTION_CUT_BOTH = 3
 ACTION_DISABLE_PULSE = 4
 ACTION_FIRST_CYCLE = 5
 ACTION_LATENCY = 6
+ACTION_DRAIN_RACE = 7
 
 # output backpressure modes
 READY_ALWAYS = 0
@@ -219,7 +220,8 @@ class RunBuilder:
         items = stream.items
         ends_flushed = items and items[-1][1]
         if not (ends_flushed or flags & DISABLE_AFTER or action in (
-                ACTION_CUT_COMPUTE, ACTION_FABRIC_DRAIN, ACTION_CUT_BOTH, ACTION_DISABLE_PULSE)):
+                ACTION_CUT_COMPUTE, ACTION_FABRIC_DRAIN, ACTION_CUT_BOTH, ACTION_DISABLE_PULSE,
+                ACTION_DRAIN_RACE)):
             raise ValueError(f"{self.name}: segment {len(self.segments)} leaves the window open")
         encoder = Encoder(WeightMemory(WEIGHT_SETS[weight_set]), config)
         dispositions = []
@@ -831,6 +833,59 @@ def run_random():
     return run
 
 
+def drain_race_case(rng, late, gap, offered=32):
+    """Pairs c and c + 2 closed and pair c gathered, then a stream that a drain cuts where its timing
+    falls: late points of both closed pairs, or new pixels of the open pair c + 4 beside pair c + 2,
+    one every gap + 1 cycles."""
+    prefix = Stream()
+    column = rng.randrange(0, 65530) & ~1
+    first_ring = rng.randrange(2, 100)
+    rings = [first_ring + 3 * index for index in range(8)]
+    for offset in range(4):
+        column_points(prefix, rng, column + offset, rings)
+    head_ring = rings[3]
+    prefix.point(3000 + rng.randrange(-200, 200), rng.randrange(256), head_ring, column + 5)
+
+    stream = Stream()
+    band = range(first_ring - 2, first_ring + 24)
+    if late:
+        for _ in range(offered):
+            stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), rng.choice(band),
+                         column + rng.randrange(4), idle=gap)
+    else:
+        pixels = [(ring, column + offset) for ring in band for offset in (4, 5)
+                  if (ring, column + offset) != (head_ring, column + 5)]
+        for ring, pixel_column in rng.sample(pixels, offered):
+            stream.point(3000 + rng.randrange(-200, 200), rng.randrange(256), ring, pixel_column,
+                         idle=gap)
+    return prefix, stream
+
+
+def run_drain_race():
+    """Each stream once for every count of its points that the port can take before the drain
+    closes it, so that the bench judges the drain by the count that it saw."""
+    rng = random.Random(1313)
+    run = RunBuilder("drain_race")
+    for late in (True, False):
+        for gap in (0, 1):
+            prefix, stream = drain_race_case(rng, late, gap)
+            encoder = Encoder(WeightMemory(WEIGHT_SETS[SET_MAIN]), MAIN)
+            for word, last, _ in prefix.items:
+                encoder.push(word, last)
+            leaving = encoder.beats()
+            for taken in range(len(stream.items) + 1):
+                case = Stream()
+                case.items = prefix.items + stream.items[:taken]
+                record = run.segment(case, MAIN, SET_MAIN, action=ACTION_DRAIN_RACE,
+                                     arg0=len(prefix.items) | (len(stream.items) << 16),
+                                     arg1=len(leaving))
+                beats = run.beats[record["beat_first"]:record["beat_first"] + record["beat_count"]]
+                outcomes = {outcome for *_, outcome in run.points[-taken:]} if taken else set()
+                if beats[:len(leaving)] != leaving or outcomes - {"late" if late else "binned"}:
+                    raise ValueError(f"drain_race: case with {taken} points taken is not as built")
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "depth": run_depth,
@@ -844,6 +899,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "csr": run_csr,
     "random": run_random,
+    "drain_race": run_drain_race,
 }
 
 

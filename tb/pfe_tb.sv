@@ -16,12 +16,14 @@ module pfe_tb;
   localparam int ACTION_DISABLE_PULSE = 4;
   localparam int ACTION_FIRST_CYCLE = 5;
   localparam int ACTION_LATENCY = 6;
+  localparam int ACTION_DRAIN_RACE = 7;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LONG_HOLDS = 2;
   localparam int READY_SPARSE = 3;
   localparam int READY_HOLD_START = 4;
+  localparam int READY_HELD = 5;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] SHIFT = 12'h004;
@@ -32,7 +34,7 @@ module pfe_tb;
   localparam logic [11:0] LATE = 12'h018;
   localparam logic [11:0] OUTPUT = 12'h01C;
   localparam logic [11:0] ID = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h5046_0013;
+  localparam logic [31:0] ID_VALUE = 32'h5046_0014;
 
   localparam int OKAY = 1;
   localparam int ERROR = 2;
@@ -53,6 +55,7 @@ module pfe_tb;
   // run selection
   string test_name = "workload";
   string start_order = "";
+  string drain_cause = "write";
   string case_root = "tests/cases";
   int seed = 1;
   real period_ns = 0.909;
@@ -181,6 +184,8 @@ module pfe_tb;
     end
     if ($value$plusargs("cases=%s", case_root)) begin
     end
+    if ($value$plusargs("drain=%s", drain_cause)) begin
+    end
     void'($urandom(seed));
     hclk_phase_ns = 0.311 + 2.17 * ((seed * 0.6180339887) - $floor(seed * 0.6180339887));
   end
@@ -204,6 +209,25 @@ module pfe_tb;
       hclk_stretch = 0.0;
     end
   end
+
+  // a single long low phase puts the next hclk edge half a clk cycle after a clk edge
+  // The edges are timed here rather than in a process of their own, because a new process would
+  // change the random seeds of every process declared after it.
+  task automatic align_fabric_phase();
+    realtime clk_edge;
+    realtime clk_cycle;
+    realtime target;
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge clk);
+    clk_cycle = $realtime - clk_edge;
+    clk_edge = $realtime;
+    @(posedge hclk);
+    target = clk_edge + 0.5 * clk_cycle;
+    while (target < $realtime + 2.55) target += clk_cycle;
+    hclk_stretch = target - ($realtime + 2.5);
+    @(posedge hclk);
+  endtask
 
   // a single long low phase moves hclk against clk by a random fraction of a cycle
   task automatic shift_fabric_phase();
@@ -580,6 +604,7 @@ module pfe_tb;
           m_axis_tready = level;
         end
         READY_HOLD_START: m_axis_tready = (cycle - ready_mode_cycle > 3000);
+        READY_HELD: m_axis_tready = 1'b0;
         default: m_axis_tready = 1'b1;
       endcase
     end
@@ -1419,6 +1444,150 @@ module pfe_tb;
              outcome_count[OKAY], outcome_count[ERROR], outcome_count[ABORTED], commit_old, commit_new);
   endtask
 
+  // drain race run
+  // A group of the case file holds one segment for each count of its offered points that the port
+  // can take before the drain closes it, so the drain is judged by the segment of the count seen.
+  // The stream starts one clk cycle later at each step, against a disable write or fabric reset
+  // at a fixed hclk edge, so that the enable falls at every offset of the stream.
+  int race_steps = 8;
+  int race_settle = 64;
+
+  // each step counts from the counters that the step before left, so that a fault shows once
+  task automatic take_counters(input string what);
+    int status;
+    logic [31:0] data [0:3];
+    ahb_read(ACCEPTED, data[0], status);
+    if (status == OKAY) ahb_read(MASKED, data[1], status);
+    if (status == OKAY) ahb_read(LATE, data[2], status);
+    if (status == OKAY) ahb_read(OUTPUT, data[3], status);
+    if (status != OKAY) fail({what, ": counter read refused"});
+    expect_accepted = data[0];
+    expect_masked = data[1];
+    expect_late = data[2];
+    expect_output = data[3];
+  endtask
+
+  task automatic drain_race_group(input int group);
+    int prefix;
+    int offered;
+    int leaving;
+    int longest;
+    int chosen;
+    int taken;
+    int closed_for;
+    int waited;
+    int seen [0:255];
+    logic [79:0] sample;
+    string kind;
+    string what;
+    string line;
+    prefix = field(group, 9) & 16'hFFFF;
+    offered = field(group, 9) >> 16;
+    leaving = field(group, 10);
+    longest = group + offered;
+    sample = points_mem[field(longest, 0) + prefix];
+    if (sample[65]) kind = "late points";
+    else kind = "points of the open pair";
+    if (sample[79:72] == 0) kind = {kind, " every cycle"};
+    else kind = {kind, " every other cycle"};
+    for (int count = 0; count <= offered; count++) seen[count] = 0;
+
+    for (int step = 0; step < race_steps; step++) begin
+      what = $sformatf("drain_race %s, %s, step %0d", drain_cause, kind, step);
+      configure(longest, what);
+      take_counters(what);
+
+      // pairs c and c + 2 closed, pair c out
+      start_points(field(longest, 0), prefix);
+      wait_points_accepted(what);
+      expect_index = field(group, 2);
+      expect_end = expect_index + leaving;
+      wait_outputs(what);
+
+      // the output is held until the count of points taken is known
+      set_ready_mode(READY_HELD);
+      align_fabric_phase();
+      fork
+        begin
+          #(0.1 + step * period_ns);
+          start_points(field(longest, 0) + prefix, offered);
+        end
+        begin
+          #(0.1 + 3 * 2.5);
+          if (drain_cause == "reset") begin
+            fabric_reset_low();
+            #(RESET_MIN_NS);
+            fabric_reset_high();
+            after_fabric_reset();
+          end else begin
+            expect_write(CTRL, 32'd0, OKAY, what);
+            enabled = 1'b0;
+          end
+        end
+      join
+
+      closed_for = 0;
+      waited = 0;
+      while (closed_for < race_settle) begin
+        @(posedge clk);
+        closed_for = s_axis_tready ? 0 : closed_for + 1;
+        waited++;
+        if (waited > 5000) begin
+          fail({what, ": s_axis_tready never stayed low after the drain began"});
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+      taken = segment_accepted;
+      send_abort = 1'b1;
+      repeat (2) @(posedge clk);
+      send_end = send_next;
+      send_abort = 1'b0;
+
+      chosen = group + taken;
+      if (taken >= offered || field(chosen, 1) != prefix + taken) begin
+        fail($sformatf("%s: no segment for %0d of %0d offered points taken", what, taken, offered));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      seen[taken]++;
+      expect_index = field(chosen, 2) + leaving;
+      expect_end = field(chosen, 2) + field(chosen, 3);
+      set_ready_mode(READY_ALWAYS);
+      wait_outputs(what);
+      wait_idle(what);
+      repeat (race_settle) @(posedge clk);
+      expect_accepted += prefix + taken;
+      expect_masked += field(chosen, 11);
+      expect_late += field(chosen, 12);
+      expect_output += field(chosen, 3) / 4;
+      check_counters($sformatf("%s, %0d points taken,", what, taken));
+    end
+
+    line = "";
+    for (int count = 0; count <= offered; count++)
+      if (seen[count] != 0) line = {line, $sformatf(" %0d:%0d", count, seen[count])};
+    $display("cover drain_race %s, %s: points taken (count:steps)%s", drain_cause, kind, line);
+  endtask
+
+  task automatic drain_race_run();
+    int group;
+    if (drain_cause != "write" && drain_cause != "reset") fail({"unknown drain cause ", drain_cause});
+    group = 0;
+    while (group < segment_total) begin
+      if (field(group, 8) != ACTION_DRAIN_RACE) begin
+        fail($sformatf("drain_race: segment %0d is not a drain race group", group));
+        return;
+      end
+      drain_race_group(group);
+      group += (field(group, 9) >> 16) + 1;
+    end
+
+    // every step accounts for the beats of its own segment, and the other segments stay unused
+    expect_index = beat_total;
+    expect_end = beat_total;
+  endtask
+
   // background status traffic during random segments
   bit background = 1'b0;
 
@@ -1631,8 +1800,10 @@ module pfe_tb;
       just_reset = 1'b0;
     end
 
+    if (test_name == "drain_race") drain_race_run();
+
     // each special check runs before the segment that verifies features after it
-    for (int segment = 0; segment < segment_total; segment++) begin
+    for (int segment = 0; segment < segment_total && test_name != "drain_race"; segment++) begin
       if (test_name == "csr" && segment == 0) csr_checks();
       if (test_name == "weights") weights_step(segment);
       if (test_name == "reset_compute" && segment == segment_total - 1) begin
