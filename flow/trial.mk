@@ -3,12 +3,12 @@
 # included by flow/release.mk
 
 TRIAL := build/pfe_trial
-TRIAL_CASE := tests/cases/eco_trial
+TRIAL_CASE := tests/cases/eco_trial_1_8
 TRIAL_SRC := $(TRIAL)/src
 TRIAL_FINAL := $(TRIAL)/6_final
 TRIAL_PATCHES := $(sort $(wildcard $(TRIAL_CASE)/*.patch))
 TRIAL_EDITS := $(TRIAL_CASE)/metal_edits.toml
-TRIAL_REVISION := 0x14
+TRIAL_REVISION := 0x15
 TRIAL_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TRIAL) THREADS=$(THREADS)
 ECO_SCRIPTS := flow/metal_eco.py flow/eco_edit.tcl flow/eco_route.tcl flow/eco_load.tcl flow/settings.tcl
 SOURCES := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py)
@@ -111,18 +111,18 @@ test-trial: trial
 	python3 flow/metal_eco.py --patch $(TRIAL_BAD)/no_spare.toml --base-def $(FINAL).def --lef $(CELL_LEFS_AND_MACROS) \
 	  --work $(TRIAL_BAD)/no_spare --out $(TRIAL_BAD)/no_spare.def --report $(TRIAL_BAD)/no_spare.txt --pnr false 2>&1 | \
 	  grep 'no free spare of kind nor3'
-	sed '0,/to = "lo"/s//to = "hi"/' $(TRIAL_EDITS) > $(TRIAL_BAD)/tie_revision.toml
+	sed '0,/to = "hi"/s//to = "lo"/' $(TRIAL_EDITS) > $(TRIAL_BAD)/tie_revision.toml
 	python3 flow/metal_eco.py --patch $(TRIAL_BAD)/tie_revision.toml --base-def $(FINAL).def --lef $(CELL_LEFS_AND_MACROS) \
 	  --work $(TRIAL_BAD)/tie_revision --out $(TRIAL_BAD)/tie_revision.def --report $(TRIAL_BAD)/tie_revision.txt --pnr false 2>&1 | \
-	  grep 'tie moves give revision 0x15, not 0x14'
+	  grep 'tie moves give revision 0x14, not 0x15'
 	sed '0,/^ module pfe_revision #($$/s// module pfe_revisions #(/' $(TRIAL_CASE)/rtl.patch > $(TRIAL_BAD)/context.patch
 	python3 flow/eco_patch.py --sources rtl tb model --patches $(TRIAL_BAD)/context.patch --out $(TRIAL_BAD)/context/src \
 	  --cases model/gen_cases.py --cases-root tests/cases --stamp $(TRIAL_BAD)/context.files 2>&1 | \
 	  grep 'context.patch does not apply exactly.*FAILED'
-	python3 checks/revision_eco.py --netlist $(TRIAL_FINAL).v --revision 0x13 --models $(CELL_MODELS) \
+	python3 checks/revision_eco.py --netlist $(TRIAL_FINAL).v --revision 0x14 --models $(CELL_MODELS) \
 	  --macro-models $(MACRO_MODELS) --simulator "$(NETLIST_SIM)" --work $(TRIAL_BAD)/revision_claimed 2>&1 | \
-	  grep '^revision_eco: FAIL built netlist reads ID 50460014, expected 50460013'
-	sed 's/\(_0610_ *(\.A(\)eco_running)/\1\\u_ahb_regs._0031_ )/' $(TRIAL_FINAL).v > $(TRIAL_BAD)/spare_bypassed.v
+	  grep '^revision_eco: FAIL built netlist reads ID 50460015, expected 50460014'
+	sed 's/\(_0608_ *(\.A(\)eco_running)/\1\\u_ahb_regs._0032_ )/' $(TRIAL_FINAL).v > $(TRIAL_BAD)/spare_bypassed.v
 	! cmp -s $(TRIAL_FINAL).v $(TRIAL_BAD)/spare_bypassed.v
 	! $(EQUIV) --rtl "$(TRIAL_RTL)" --netlist $(TRIAL_BAD)/spare_bypassed.v --stages $(TRIAL)/synth/stages \
 	  --platform $(PLATFORM_DIR) --work $(TRIAL_BAD)/equiv --threads $(THREADS) > $(TRIAL_BAD)/equiv.log 2>&1
