@@ -1,5 +1,5 @@
 source flow/settings.tcl
-# a derivative's settings, where the build is one, override release 1.5's
+# a derivative's settings, where the build is one, override pfe's
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

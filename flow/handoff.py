@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes a derivative's hand-off views from the signed-off views of module pfe, with the macro renamed.
 
-The flow and sign-off work on module pfe; an SoC library holding release 1.5 and a derivative needs
+The flow and sign-off work on module pfe; an SoC library holding pfe and a derivative needs
 the derivative under a name of its own. Each view's name sites are rewritten and nothing else: the
 top module of the netlist, the MACRO and FOREIGN of the LEF, the library and cell of each Liberty
 file, the DESIGN of the SPEF, current_design of each SDC file and the top cell of the GDS. A view

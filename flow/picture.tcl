@@ -15,7 +15,7 @@ foreach macro $sram_macros {
 read_def $build/6_final.def
 
 # cells, macros, pins and signal wires, without the supply grid that would cover them, at 0.3 um a
-# pixel, so that pictures of release 1.5 and of the derivative share one scale
+# pixel, so that pictures of pfe and of the derivatives share one scale
 set die [[ord::get_db_block] getDieArea]
 set width [expr {round([ord::dbu_to_microns [$die dx]] / 0.3)}]
 save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \

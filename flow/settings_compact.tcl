@@ -1,7 +1,7 @@
 # settings of the compact derivative, pfe_compact, read after flow/settings.tcl: only what differs
-# from release 1.5
+# from pfe
 
-# outline: a 4:3 core at 70% starting utilization of release 1.5's synthesized netlist with scan
+# outline: a 4:3 core at 70% starting utilization of pfe's synthesized netlist with scan
 # flops and the macros, snapped to the site and row grid by flow/floorplan.py
 set target_utilization 0.70
 set core_aspect_x 4
@@ -11,7 +11,7 @@ set core_aspect_y 3
 # north bank row, since two bank rows leave too little height between them for it
 set bank_channel 6.0
 set weight_column after_north_row
-# Banks back to back have only their two halos between them: release 1.5's 3.24 um gap leaves a
+# Banks back to back have only their two halos between them: pfe's 3.24 um gap leaves a
 # 1.08 um row there that no M9 strap crosses, and the grid's repair of it put VDD and VSS M9 pieces
 # 9 nm apart end to end (trial 1 of run record R18).
 set macro_gap 2.16

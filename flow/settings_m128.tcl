@@ -1,5 +1,5 @@
 # settings of the derivative with 128-word image memories, pfe_m128, read after flow/settings.tcl:
-# only what differs from release 1.5
+# only what differs from pfe
 
 # memories: each image bank is two 128-word halves in a stack, both turned alike
 # A half's outermost read pin lies 0.048 um from its edge, under the M4 spacing of 0.072 um to an
