@@ -623,3 +623,59 @@ The plan was read against the requirements, the locked limits, the memories' LEF
      - minor
      - The integration notes give the derivative's insertion delay and port arcs beside ``pfe``'s.
      - *Dapitan-PFE Integration Notes*, section The derivative with 128-word memories
+
+Release 1.8 plan
+================
+
+Release 1.8 mends three faults of the RTL in every macro (``pfe`` at both grades, ``pfe_compact`` and ``pfe_m128``) and lays each one out again on all layers, with ID 0x5046_0014.
+The plan was read against the three failing cases, the engine, point input, window, bank, weight memory and register units, the constraints of the crossings, the testbench and its cases, the metal-change trial and release 1.7's run record, and rows F1 to F3 and L1 to L5 give that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The port's ready is registered from ``run``, so the port takes a transfer in the first cycle of DRAIN. With the port queue empty, the window's drain flush started in that cycle, and the point then opened a window of its own after the flush: a late point left as an output with every neighbor missing and LATE one short, and a point of the open pair left after its neighbors. The same holds after a fabric reset and in the one RUN cycle after a short enable pulse.
+     - serious
+     - The point input counts as idle only with its port closed, so the drain's flush waits until the last point taken is binned, masked or dropped as late.
+     - ``make test-drain-race``; the locked bench (R20)
+   * - F2
+     - In scan shift every clock gate is open through its test enable while each macro's chip enable and write enable come from scan flops, so a shift load wrote most words of the weight memory and the banks, and shift power included random accesses of every macro.
+     - serious
+     - Both bank wrappers and the weight memory hold the chip enable and write enable at 0 while ``scan_en`` is 1.
+     - the scan-shift check of each final netlist, with its doctored netlists (R20)
+   * - F3
+     - The fabric reset cleared SHIFT and MASK at the edge at which it cleared CTRL.enable, while the compute side can still copy them up to 0.9 ns plus two ``clk`` cycles after the enable falls, so a reset that met an enable could leave a copy of mixed old and reset bits, or a metastable one, for the points of the one RUN cycle that follows.
+     - serious
+     - The fabric reset clears SHIFT and MASK two ``hclk`` cycles (5 ns) after CTRL.enable. A proof with free inputs shows that the registers change only where CTRL.enable was 0 in both cycles before, and the crossing reasons of the four configurations say so.
+     - ``make proof-csr-copy`` (R20)
+   * - L1
+     - The drain race needs the enable to fall while the port queue is empty, which points offered every cycle never allow, so half of the runs that the failing case asks for cannot fail.
+     - minor
+     - The runs stay as asked, and the every-other-cycle runs, which fail on release 1.7's RTL, carry the check. The short enable pulse has no case of its own.
+     - run record R20
+   * - L2
+     - The bench already holds twelve runs, the most that the sign-off takes, so the new runs cannot enter its bench list, its gate-level runs or its mutant runs.
+     - minor
+     - The drain race runs with the project's simulator on the RTL of ``pfe`` and ``pfe_m128`` in ``make ci``, outside the sign-off.
+     - ``make test-drain-race``
+   * - L3
+     - A capture cycle of a scan test (``scan_en`` at 0) runs the functional logic from the shifted state and can still write a weight word.
+     - minor
+     - The specification says so; the SoC reloads the weights after a scan test that includes capture.
+     - *Dapitan-PFE Specification*, section Memories
+   * - L4
+     - Synthesis numbers cells anew, so the metal-change trial's edit list, which names release 1.5's cells, no longer fits the new layout.
+     - minor
+     - A new trial case names release 1.8's cells and moves the revision from 0x14 to 0x15; release 1.5's case stays as it was and runs at commit 01d259a.
+     - ``make test-trial`` in ``make ci``
+   * - L5
+     - The three earlier layouts lose their digests as the release's layouts, so a rebuild of release 1.5, 1.6 or 1.7 needs the commit that made it.
+     - minor
+     - Their digest files stay in ``flow/`` as records, and the README names commit 01d259a, which builds all three.
+     - README, section Status
