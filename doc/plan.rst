@@ -915,7 +915,7 @@ Release 1.6 adds a second hard macro, ``pfe_compact``, for an SoC that runs the 
 It has ``pfe``'s function, ports, register map and ID, and it is laid out from ``pfe``'s synthesized netlist, whose digest both digest files record, so no RTL, model or testbench changes and the synthesis stamp, which the 1.2 GHz constraints feed, stays as it is.
 The derivative closes against 1.1 GHz (909 ps) in both modes with release 1.5's flow margins; the 1.2 GHz grade is not offered for it.
 The flow and sign-off work on module ``pfe`` in ``build/pfe_compact``, and the hand-off views name the macro ``pfe_compact`` (section Hand-off views of the derivative).
-``flow/settings_compact.tcl`` holds only what differs from release 1.5's settings, and ``make VARIANT=pfe_compact`` builds it; release 1.5's build, both grades, keeps its digests and its floorplan output byte for byte.
+``flow/settings_compact.tcl`` holds only what differs from ``pfe``'s settings, and ``make VARIANT=pfe_compact`` builds it; ``pfe``'s build, both grades, is not changed by it.
 
 Outline of the derivative
 -------------------------
@@ -960,9 +960,9 @@ Derivative with 128-word memories
 Release 1.7 adds a third hard macro, ``pfe_m128``, for an SoC whose memory set has no 256-word by 64-bit macro but a 128-word one, ``fakeram7_128x64`` (*Dapitan-PFE Design Review*, section Release 1.7 plan).
 It is a drop-in for ``pfe``: the same function, ports, register map and ID, cycle for cycle at the ports, in the same outline with the same pins, so that the SoC swaps the macro without changing its own floorplan.
 It closes against 1.1 GHz (909 ps) in both modes with release 1.5's flow margins; the 1.2 GHz grade is not offered, and its flat setup at 833 ps is reported only.
-The derivative is synthesized from its own sources, which ``design_m128.json`` lists: release 1.5's ``rtl/`` with ``rtl/pfe_bank.sv`` replaced by ``rtl_m128/pfe_bank.sv``.
-Release 1.5's sources, synthesized netlist and layout, and the compact derivative's, stay byte for byte as their digest files record.
-``flow/settings_m128.tcl`` holds only what differs from release 1.5's settings, and ``make VARIANT=pfe_m128`` builds it in ``build/pfe_m128``.
+The derivative is synthesized from its own sources, which ``design_m128.json`` lists: ``rtl/`` with ``rtl/pfe_bank.sv`` replaced by ``rtl_m128/pfe_bank.sv``.
+``pfe``'s and the compact derivative's sources, synthesized netlist and layouts are not changed by it, as their digest files record.
+``flow/settings_m128.tcl`` holds only what differs from ``pfe``'s settings, and ``make VARIANT=pfe_m128`` builds it in ``build/pfe_m128``.
 
 Split banks
 -----------
