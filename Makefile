@@ -35,7 +35,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KEEPOUT_BAND := $(BUILD)/keepout_band
 
 .PHONY: all synth floorplan place spares equiv check-floorplan test-check-floorplan early ci-flow model-test signoff-rtl ci \
-  ci-release ci-compact ci-m128 ci-pfe synth-digest test-bank-split proof-csr-copy test-drain-race clean FORCE
+  ci-release ci-compact ci-m128 ci-pfe synth-digest test-bank-split proof-csr-copy proof-lane-gate test-drain-race clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -193,6 +193,27 @@ proof-csr-copy:
 	! REGS_RTL=$(PROOFS)/csr_copy/bad sby -f --prefix $(PROOFS)/csr_copy/bad/run checks/proofs/csr_copy.sby bmc > $(PROOFS)/csr_copy/bad.log 2>&1
 	grep -q 'failed assertion csr_copy' $(PROOFS)/csr_copy/bad.log
 	@echo "proof-csr-copy: PASS proved on the RTL, both covers reached, and the clear at the reset's first edge fails"
+
+# survivor 19 of pfe_m128's draw (lane group 2's pipe gate held open) against the original lane
+# group under the real controller. The product rule, the proof and the three covers must pass. An
+# unsigned multiplier against the rule, a mutant lane that ignores its clear, and steps held back
+# from both groups must fail. About ten minutes, so it stays out of make ci.
+proof-lane-gate:
+	@rm -rf $(PROOFS)/lane_gate && mkdir -p $(PROOFS)/lane_gate
+	sby -f --sequential --prefix $(PROOFS)/lane_gate/run checks/proofs/lane_gate_miter.sby \
+	  product_rule induct cover bad_rule bad_clear bad_gap > $(PROOFS)/lane_gate/run.log 2>&1 || \
+	  { grep 'DONE' $(PROOFS)/lane_gate/run.log; echo "proof-lane-gate: FAIL a task did not end as expected, log $(PROOFS)/lane_gate/run.log"; exit 1; }
+	grep -c 'DONE (PASS, rc=0)' $(PROOFS)/lane_gate/run.log | grep -qx 3 || \
+	  { echo "proof-lane-gate: FAIL a proof or cover did not pass, log $(PROOFS)/lane_gate/run.log"; exit 1; }
+	grep -Ec 'reached cover statement lane_gate_miter\.(hold_loaded|clocks_part|sums_part) ' $(PROOFS)/lane_gate/run.log | grep -qx 3 || \
+	  { echo "proof-lane-gate: FAIL a cover was not reached, log $(PROOFS)/lane_gate/run.log"; exit 1; }
+	grep -c 'DONE (FAIL, rc=0)' $(PROOFS)/lane_gate/run.log | grep -qx 3 || \
+	  { echo "proof-lane-gate: FAIL a bad input did not fail, log $(PROOFS)/lane_gate/run.log"; exit 1; }
+	grep -c 'failed assertion lane_gate_miter.hold_equal at .* step [0-9]*$$' $(PROOFS)/lane_gate/run.log | grep -qx 2 || \
+	  { echo "proof-lane-gate: FAIL a bad input of the miter failed elsewhere, log $(PROOFS)/lane_gate/run.log"; exit 1; }
+	grep -c 'failed assertion product_rule.products_equal at .* step [0-9]*$$' $(PROOFS)/lane_gate/run.log | grep -qx 1 || \
+	  { echo "proof-lane-gate: FAIL the rule's bad input failed elsewhere, log $(PROOFS)/lane_gate/run.log"; exit 1; }
+	@echo "proof-lane-gate: PASS rule and lane gate proved, three covers reached, and the three bad inputs fail"
 
 # continuous integration
 # pfe's synthesized netlist is held to its digest before anything is built on it. Then the three
