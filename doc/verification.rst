@@ -18,9 +18,9 @@ Each run compares every output beat (data, TUSER and last) in order with the mod
 The sign-off configuration ``signoff/pfe.toml`` verifies the RTL in ``rtl/`` with ``tb/pfe_tb.sv``, the cases in ``tests/cases`` and the model in ``model/`` at the 1.1 GHz grade, with ``design.json``.
 ``signoff/pfe_1g2.toml`` verifies the same sources, bench, cases and model at the 1.2 GHz grade, with ``design_1g2.json``, which differs from ``design.json`` only in the compute clock (833 ps for period and target) and the constraints that it names.
 ``make ci`` runs the lock, design, bench, coverage and mutant checks of ``signoff/pfe.toml`` and the early sign-off of both configurations, and ``make signoff`` runs every check of both, side by side.
-The testbench expects ID 0x5046_0013 and takes its case folder from ``+cases`` when a run gives one (``tests/cases`` otherwise), and every run stops with ``no case files`` when that folder is missing or holds no ``host.hex``.
+The testbench expects ID 0x5046_0014 and takes its case folder from ``+cases`` when a run gives one (``tests/cases`` otherwise), and every run stops with ``no case files`` when that folder is missing or holds no ``host.hex``.
 
-The trial metal change in ``tests/cases/eco_trial`` has its own patched copy of the RTL, testbench and model in ``build/pfe_trial/src``, made by the patch step.
+The trial metal change in ``tests/cases/eco_trial_1_8`` has its own patched copy of the RTL, testbench and model in ``build/pfe_trial/src``, made by the patch step.
 ``make trial``, which ``make ci`` runs, runs the patched model's tests, runs the patched testbench on the patched RTL, and proves the trial's final netlist equal to the patched RTL.
 The patched testbench runs in the target ``trial-bench`` (``flow/trial.mk``) with the project's simulator, outside the sign-off, since the trial is never shipped and belongs to no configuration.
 It runs every run of the bench in ``design.json`` with the first clock's period added as the sign-off adds it, on the cases that the patch step regenerated, and passes only when each run exits 0 with ``BENCH PASS``.
@@ -76,6 +76,24 @@ A word whose commit meets a reset reads back unchanged or wholly new, and its ne
 A read that meets a compute reset ends with ERROR or with the right data.
 A point whose late or ahead class would depend on where the tail stands is not generated, because the tail can lag the first open pair by up to 15 pairs.
 
+
+Drain race
+==========
+
+The drain race (``+test=drain_race``, cases in ``tests/cases/drain_race``) runs outside the sign-off's twelve, twice, once with a write of CTRL.enable = 0 and once with a fabric reset clearing the enable (``+drain=write`` and ``+drain=reset``, listed in ``tests/drain_race.runs``).
+Each enable closes pairs c and c + 2 and gathers pair c, holds the output, and then offers 32 points, either late points of pairs c to c + 3 or new pixels of the open pair c + 4, either every cycle or every other cycle with ``s_axis_tvalid`` held until each transfer.
+The stream starts one ``clk`` cycle later in each of eight steps, with the write or the reset at a fixed ``hclk`` edge, so the enable falls at every ``clk`` offset of the stream.
+Once ``s_axis_tready`` has stayed 0 for 64 cycles, the testbench counts the points taken and holds every beat to the model's segment for exactly that count, and ACCEPTED, MASKED, LATE and OUTPUT to that step.
+``make test-drain-race`` (in ``make ci``) runs both on the RTL of ``pfe`` and of ``pfe_m128`` with the project's simulator, and on ``pfe``'s RTL with the point input's idle term as release 1.7 had it, where both runs must fail.
+On release 1.7's RTL both runs failed with 112 errors each: at four of the eight steps of the every-other-cycle late points the late point left as an output of its own with LATE one short, and at four steps of the open pair a point left after its window with its neighbors missing.
+Points offered every cycle never leave the port queue empty, so those runs cannot meet the fault and pass on both RTLs.
+The one RUN cycle that follows an enable pulse shorter than LOAD has no case of its own.
+
+Register copies
+===============
+
+``checks/proofs/csr_copy.sv`` and ``csr_copy.sby`` hold the fabric's registers (``pfe_ahb_regs`` with free bus, reset and status inputs that change at ``hclk`` edges) to the rule that SHIFT and MASK change only where CTRL.enable was 0 in both ``hclk`` cycles before, the margin that the compute side's copy needs (*Dapitan-PFE Specification*, section Clocks).
+``make proof-csr-copy`` (in ``make ci``) proves it by PDR, reaches a cover in which a fabric reset clears the registers three cycles after the enable was high, and sees bounded model checking fail at step 5 on a copy whose registers are cleared at the reset's first edge, as in release 1.7.
 
 Gather latency
 ==============
@@ -137,10 +155,10 @@ A change of the RTL or of the testbench can move the start that a seed gives, so
 Results
 =======
 
-All figures are from run R17, the sign-off of release 1.5, whose testbench and cases are release 1.3's and 1.4's, unchanged and equal to the lock.
-Release 1.5's RTL gates the data registers of idle units and reads the weight macro straight into the lane groups, so the line and branch counts grew (1,011 of 1,013 lines and 475 of 480 branches, against 995 of 997 and 445 of 450 in R15 and R16), while the sustained rate, the gather latency, every output beat and the mutant figures stayed those of release 1.4, at 910 ps for the 1.1 GHz grade and at 834 ps for the 1.2 GHz grade.
-Runs R15 and R16 gave the figures of release 1.3 and 1.4, and R14's shipped testbench on the patched RTL was the same code.
-Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines and 443 of 449 branches before the ID register and the new reset bypass.
+All figures are from run R20, the sign-off of release 1.8, whose twelve runs and their cases are release 1.3's and 1.4's, unchanged and equal to the lock, with the ID expected as 0x5046_0014.
+Release 1.8's RTL adds the delayed clear of SHIFT and MASK and the gating of the macros' enables, so the line and branch counts grew by two lines (1,013 of 1,015 lines and 475 of 480 branches, against 1,011 of 1,013 and 475 of 480 in R17), while the sustained rate, the gather latency, every output beat and the mutant figures of ``pfe`` stayed those of release 1.5, at 910 ps for the 1.1 GHz grade and at 834 ps for the 1.2 GHz grade.
+``pfe_m128``'s own RTL gives 1,017 of 1,019 lines and 479 of 484 branches.
+Runs R15 to R17 gave the figures of releases 1.3 to 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +174,7 @@ Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines an
      - 48.00 cycles a point over 3,346 points
      - 48
    * - line coverage
-     - 99.8% (1,011 of 1,013)
+     - 99.8% (1,013 of 1,015)
      - 90%
    * - branch coverage
      - 99.0% (475 of 480)
@@ -169,7 +187,7 @@ Run R11 on commit c7818d7 gave the same mutant figures, with 991 of 993 lines an
      - 14 of 20
 
 The two lines left uncovered are the default arm of the AHB subordinate's state decode, which no reachable state takes.
-The five branches left uncovered (runs R15 to R17, as in R12 to R14) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
+The five branches left uncovered (runs R15 to R17 and R20, as in R12 to R14) are that arm, the remote-error arm of the two crossing completions and two else arms of the window's clear state. The scan bypass of the reset synchronizers, uncovered before because ``test_mode`` is 0 in every run, is now built from kit cells and no longer counts as a branch.
 
 Mutants that survive
 ====================
@@ -196,6 +214,15 @@ Mutant 92 in ``pfe_ahb_regs`` (the transfer term of the power-up hold count inve
    * - 101
      - ``pfe_window`` line 257, the IDLE match inverted in the logic of ``gather_target``, which then loads in every other state
      - Proved equivalent at the ports of ``pfe_window`` under two input rules, each proved on the module that drives the input.
+
+In release 1.8's draw (run R20) the two survivors of ``pfe`` and ``pfe_compact`` are numbered 14 and 102, and those of ``pfe_m128`` 13 and 102; they are the changes listed above as 13 and 101, on the same lines of ``rtl/pfe_cdc_req.sv`` and ``rtl/pfe_window.sv``, which release 1.8 did not change.
+``pfe_m128``'s draw also leaves survivor 19, lane group 2's pipeline clock gate (``u_pipe_gate`` of ``pfe_lane_group``) with its enable held at 1, so that the group's weight, input, product and accumulator registers load in every cycle.
+``pfe_m128``'s draw catches 28 of 30 over all modules and 19 of 20 in control logic.
+Survivor 19 is proved to change no output of the lane group (``checks/proofs/lane_gate_miter.sv`` and ``lane_gate_miter.sby``, ``make proof-lane-gate``).
+The miter drives the original ``pfe_lane_group`` and one whose pipe gate enable the proof script ties to 1 from one ``pfe_mac_ctrl``, with free controller inputs, a free weight bus and free resets, from one power-up state, and asserts that ``hold`` is equal in every cycle.
+It holds by k-induction with proved helper assertions and a product rule that is proved on two lanes of its own (the induction closes in 2 steps, 6 s), by k-induction without the rule under another solver (312 s), by PDR with the helpers (101 s), and bounded over 108 cycles, two whole points (1,165 s); PDR without helpers gave no answer in 1,200 s.
+Three covers show ``hold`` loaded with a non-zero value in both and the mutant's stale loads, and an unsigned multiplier against the rule, a lane that ignores its clear, and steps held back from both groups make it fail.
+The step from the lane group's ``hold`` to the block's outputs, through the requantizer that every group feeds alike, is reasoning, and the proof runs on the RTL with the clock gate's latch model, not on the sign-off's mutated netlist.
 
 The survivors are listed as edits of the RTL in ``checks/proofs/mutants_argued.txt``, and ``checks/proofs/mutate.py`` applies one of them to a copy of ``rtl/``.
 The edits were written from the sign-off report's description of each change and read against its mutated netlist, not compared with it formally.
@@ -328,8 +355,8 @@ Each one was seen to fail on a bad input.
      - the outline (release 1.5's frozen one, also ``pfe_m128``'s, or for ``pfe_compact`` a core at its target utilization within one site column or row and at 4:3 within half a row), starting utilization, keep-out, pin edges, macro orientation and channels, for ``pfe_m128`` both halves of each bank stacked 2.16 um apart with one orientation, the 16 scan chains and their domains, routing layers
      - eight doctored DEF files, run on the three variants, and for ``pfe_m128`` a half lifted off its stack (``tests/test_check_floorplan.py``)
    * - ``checks/scan_shift.py``
-     - a pattern shifted through every chain of the final netlist comes out after the chain length
-     - a netlist with one chain cut, and one with a scan enable pin tied to another input
+     - a pattern shifted through every chain of the final netlist comes out after the chain length, and the chip enable and write enable of every SRAM macro, found in the netlist by cell, are 0 at every shift edge (18 pins of 9 macros, 34 of 17 in ``pfe_m128``)
+     - a netlist with one chain cut, one with a scan enable pin tied to another input, and four doctored netlists: the weight macro's chip enable and one bank's taken ahead of their scan gating, a macro of an unknown cell, and no macro (``tests/test_scan_shift.py``, in ``make test-back-checks``); release 1.7's netlist of ``pfe`` fails on all 18 pins
    * - ``checks/xprop.py``
      - no control output is unknown after both resets in a four-state netlist simulation, run at each grade's compute clock (``--period-ps 909`` and ``--period-ps 833``, both in ``make signoff``'s back-checks)
      - a netlist with ``rst_n`` left open
@@ -352,10 +379,10 @@ Each one was seen to fail on a bad input.
      - the router's rule check over the whole final DEF finds nothing, the violations that routing leaves uncounted included
      - the final DEF with the M5 keep-out obstruction raised to 18.3 um, into the grid's stacks
    * - ``checks/revision_eco.py``
-     - ID read from the final netlist gives 0x50460013 as built and 0x504600EC with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the trial's netlist gives 0x50460014
-     - a claim of revision 0x12 for the final netlist, a netlist with one revision tie removed, and a claim of 0x13 for the trial's netlist
+     - ID read from the final netlist gives 0x50460014 as built and 0x504600EB with every revision bit's net moved to its other tie, in a four-state simulation of one AHB read, and the trial's netlist gives 0x50460015
+     - a claim of revision 0x12 for the final netlist, a netlist with one revision tie removed, and a claim of 0x14 for the trial's netlist
    * - release digests (``flow/back.mk``, ``flow/compact.mk``, ``make synth-digest``)
-     - the rebuilt synthesized netlist, final DEF and netlist of release 1.5 match ``flow/release_1_5.sha256`` (the synthesized netlist first in ``make ci``), the compact derivative's input netlist and final DEF and netlist match ``flow/compact_1_6.sha256``, and ``pfe_m128``'s synthesized netlist, final DEF and netlist match ``flow/m128_1_7.sha256``
+     - the rebuilt synthesized netlist, final DEF and netlist of ``pfe`` match ``flow/release_1_8.sha256`` (the synthesized netlist first in ``make ci``), the compact derivative's input netlist and final DEF and netlist match ``flow/compact_1_8.sha256``, and ``pfe_m128``'s synthesized netlist, final DEF and netlist match ``flow/m128_1_8.sha256``
      - a final DEF with one spare moved
    * - patch step (``flow/eco_patch.py``)
      - each source patch of a metal change applies exactly (no fuzz, offset or reject) to a fresh copy of the release's sources

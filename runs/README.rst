@@ -188,3 +188,12 @@ in the file named in its first column.
      - 0 edges over the adjusted capacity, before and after repair
      - 0 markers
      - 6,916 um2 cells, 27,626 um2 die
+   * - ``r20_release``
+     - b66ab36
+     - release 1.8: three RTL faults mended (drain flush, macros in scan shift, register copies under a fabric reset), ID 0x5046_0014, every macro laid out again (35.57, 38.68, 35.41 and 36.35 mW)
+     - +111.9 ps (``pfe``, 1.1 GHz), +35.9 ps (1.2 GHz), +50.2 ps (``pfe_compact``), +42.9 ps (``pfe_m128``)
+     - 0
+     - +9.5 ps (worst, ``pfe_m128``)
+     - ``pfe``: 2 edges 1 track over the adjusted capacity after repair, ``pfe_m128`` none after repair, ``pfe_compact`` none; none over the physical
+     - 0 markers
+     - 6,941, 6,905 and 6,955 um2 cells
