@@ -245,6 +245,8 @@ Times
    sign-offs side by side at three threads: 3,139 to 3,665 s; make signoff 4,806 s
    --release side by side at three threads: 3,195 to 3,772 s; make test-back-checks after them 1,278 s
    drain race 1.3 s a run, proof of the register copies about 1 s, scan-shift check 2 to 3 s a layout
+   CI: .ci/run on a clean clone of 429941c (empty HOME, idle machine) passed in 1,108 s (R19: 673 s)
+   proof of survivor 19: make proof-lane-gate 9 min 38 s on the working tree, by hand
 
 The sign-offs took about a fifth longer than R19's because the extra DRC draws and a proof ran
 beside them at the lowest priority; no check reached its time-out.
